@@ -1,0 +1,121 @@
+Canberra-FS design review
+=========================
+
+The plan of Canberra-FS was reviewed against its requirements before design
+work, by reviewers who had no part in it. Each finding below is a failing
+case worked through the plan, and each was fixed in the plan before the
+specification was written. R1 to R16 come from the review of the plan. R17
+to R20 come from the review of the changes to reset and capture that
+followed, and their chosen behaviour is stated in the Canberra-FS interface.
+A counterexample from the protocol models is added here as a row of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The 128th beat of entry E arrives at edge T, the die goes IDLE and E is freed. The pick at T+1 uses candidates formed at T-1, when E was still valid, so E is granted, read and filled a second time under an id the hub may already have reused.
+     - serious
+     - An issued bit per entry, set at the grant and cleared when the entry is freed or aborted. Only valid entries that are not issued are candidates, and a die stays busy far longer than the two-cycle candidate pipeline.
+     - pipeline model, same_die
+   * - R2
+     - Requests R0 to R3 for queue SRAM 0 are granted and their reads hold the SRAM for four cycles. R4 waits in the write buffer with its valid bit already set, is granted, and its read puts the old row on ``cmd_data``.
+     - serious
+     - An entry becomes valid only at the edge that writes its payload into the SRAM.
+     - workload, backpressure
+   * - R3
+     - A die granted while its command waits in the channel buffer is READING with its timer at 0, goes READY at once, and its data-out can leave before its own array read.
+     - serious
+     - A GRANTED state between IDLE and READING. The timer loads when the array read transfers, and only READING counts.
+     - message and pipeline models, workload (every data-out at least READ_TIME after its array read)
+   * - R4
+     - A request and its promote are accepted in the same cycle. The promote tests the valid bit before the request is written and is dropped as an error, so a demand miss is served as a plain one.
+     - serious
+     - A promote may come with its request but never before it, and it is matched against the requests in the intake, then valid entries, then slot owners.
+     - promote
+   * - R5
+     - A promote after the page has fully arrived but before ``fill_last``, which can be 896 cycles behind seven full slots, is dropped as an error. A promote in the cycle of the data-out misses the new slot's waiter flag.
+     - serious
+     - Promotes match slot owners until the slot frees, a promote in the data-out cycle also sets the new slot's waiter, and waited-on slots drain first.
+     - promote
+   * - R6
+     - Eight channels return their pages interleaved and each slot fills at an eighth of the rate. A drain of full slots then reaches about 1,024/1,152 = 0.89 beats per cycle (25.6 GB/s), below 28.8 GB/s.
+     - serious
+     - No design change. The specification states that full rate holds for pages returned back to back, as the bench's flash model returns them in the workload, and the interleaved figure is recorded separately.
+     - workload (``bench_fill_gbps``), interleaved
+   * - R7
+     - With ``core_rst_n`` alone mid-transfer, the back end keeps three data-outs, a new data-out takes slot 0 after the reset, and the old page's fragments for slot 0 are drained under the new id. With ``fl_rst_n`` alone, commands held in the channel buffers or the command register reach the back end after its reset.
+     - serious
+     - After ``core_rst_n`` the restart hold drops and counts fragments until the fragment port has been quiet for QUIET_TIME. ``fl_rst_n`` flushes the channel buffers and the command pipeline.
+     - reset_core, reset_fl
+   * - R8
+     - Software sets the read time and enable, then ``core_rst_n`` pulses alone. Both handshake toggles reset equal, so the clk_core copy keeps its defaults while the registers read back the programmed values, and commands stop or go to busy dies.
+     - serious
+     - The clk_core copy resets to its defaults, the hclk side starts a settings transfer whenever either side leaves reset, and nothing is granted until the first transfer lands.
+     - reset_core
+   * - R9
+     - Back-to-back requests with the channel counter 125 ahead of the oldest entry. The registered ``req_ready`` admits three more, stamped up to 128 ahead, and modulo-256 order across that span is undefined.
+     - serious
+     - ``req_ready`` falls while the counter is 124 or more ahead of the oldest live entry, so the newest stamp is at most 127 ahead.
+     - pipeline model, backpressure
+   * - R10
+     - ``set_max_delay -datapath_only`` is not an OpenSTA option, so the constraints of every mode fail to read.
+     - serious
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - constraints (timing and early runs, all three modes)
+   * - R11
+     - A counter read while ``core_rst_n`` is held waits for a snapshot that never comes. After the reset the cleared toggle never asks again, and the AHB bus hangs until ``hresetn``.
+     - serious
+     - A counter read while clk_core is in reset ends at once with an ERROR response.
+     - reset_core, registers
+   * - R12
+     - The far registers are about 340 um from the clock pins at the south centre. A controller of 108 ps (LVT ICG and AO22 mux), a trunk of 230 ps and a last stage of 48 ps give about 408 ps, outside 350 ps and the skew window.
+     - serious
+     - The controller takes at most 90 ps, the trunk runs on M6 and M7 with the clock wire RC set to those layers, clock cells are SLVT, and the controller flops hang on a balanced branch.
+     - insertion-delay and skew script
+   * - R13
+     - At 8 entries per die, per-die comparator trees on 8-bit stamps cost about 33,000 cells and flops exceed 13,000, so the block lands near 80,000 instances against the 50,000 estimate.
+     - serious
+     - An age matrix within each die and stamps only across dies. Synthesis is counted at 8 and 4 entries, and ``ENTRIES_PER_DIE`` is set to come nearest 50,000.
+     - first synthesis record in runs/
+   * - R14
+     - The kit's ``fakeregfile_64x64`` already has ``wclk``, ``rclk`` and separate addresses, so a project-made two-clock abstract is not needed.
+     - minor
+     - The kit's LEF and Liberty are used with the project's own behavioural model.
+     - signoff macros check
+   * - R15
+     - (18,000 + 13,577) um2 in a 340 by 170 um die is 54.6% before taps and the core margin, about 57% of the core.
+     - minor
+     - The core, not the die, is sized at 54%.
+     - utilization script
+   * - R16
+     - An ICG enable built from ``scan_mode`` is held at 1 by case analysis in func. OpenSTA then passes no edge through the ICG, and the functional registers are untimed.
+     - minor
+     - The enable comes from a controller flop.
+     - CI check for unconstrained endpoints
+   * - R17
+     - A waited-on slot drains early and the host then stores to the line. ``fl_rst_n`` pulses with 60 of 128 beats arrived. If the slot were freed and the page read again, all 128 beats would be sent again, and beat 5 would overwrite the host's store in the DRAM cache.
+     - serious
+     - On ``fl_rst_n`` every slot keeps its owner, arrived beats and sent-beat record. The entry is picked again, its data-out reuses the same slot, and only beats not yet sent leave. The slot completes on 128 fragments of the new data-out, not on its bitmap.
+     - reset_fl
+   * - R18
+     - A die read of 45,000 cycles is under way when ``core_rst_n`` at cycle 1,000 loses its timer. A new read at 1,100 either returns the wrong row or waits until 90,000.
+     - serious
+     - After ``core_rst_n`` or ``fl_rst_n``, no array read and no data-out until READ_TIME has passed and the fragment port has then been quiet for QUIET_TIME (the restart hold).
+     - reset_core, reset_fl
+   * - R19
+     - After ``fl_rst_n`` with eight data-outs outstanding, other channels' dies reuse the slots after 4,700 cycles while old fragments for slot 7 still arrive until 8,200, and they fill the reused slot.
+     - serious
+     - The restart hold applies after ``fl_rst_n`` as after ``core_rst_n``, and fragments arriving during it are dropped and counted.
+     - reset_fl
+   * - R20
+     - One ``scan_trigger`` pulsing both fast domains captures crossings at speed at an arbitrary phase. Scan-out then differs between runs, while timing sign-off, which states that those paths are not captured at speed, passes.
+     - serious
+     - A static input ``scan_domain`` selects the one controller that responds to a trigger. The other fast domain and scan_clk receive no pulse.
+     - pulse check on the netlist (two pulses in the selected domain, none in the other), capture-mode constraints

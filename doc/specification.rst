@@ -1,0 +1,590 @@
+Canberra-FS specification
+=========================
+
+Canberra-FS is the flash fill scheduler of the DRAM-cache front end. It
+queues cache misses per flash die, issues array-read and data-out commands to
+the flash back end, gathers the returned page fragments in staging memory
+and streams each page to the DRAM cache. It is one flat ASAP7 block, signed
+off at 900 MHz in the func, shift and capture modes. The ports, formats,
+registers and the outcome of every error and reset seen at the ports are
+given in the Canberra-FS interface. This document describes how the block
+produces that behaviour, and derives its main sizes and margins.
+
+===========================================  ===========================================================
+item                                         value
+===========================================  ===========================================================
+channels, dies per channel                   8, 8 (64 dies)
+queue entries per die (``ENTRIES_PER_DIE``)  8, or 4 if the first synthesis needs it
+outstanding misses                           512 at 8 entries, 256 at 4
+staging                                      8 slots of 4 KB, each 128 beats of 256 bits
+throughput                                   one fill beat and one command per clk_core cycle, 28.8 GB/s
+size                                         about 50,000 instances and 14 memory macros
+===========================================  ===========================================================
+
+Units
+-----
+
+The top level (``canberra_fs``) holds the units below. Every unit apart
+from the fragment FIFO and the register pair runs on one clock. Every
+crossing between clocks is a Gray-coded FIFO pointer or a toggle handshake
+behind a two-flop synchronizer (``sync_2ff``).
+
+=======================================  ====================  ===================================================================================================
+unit                                     clock                 contents
+=======================================  ====================  ===================================================================================================
+``request_intake``                       clk_core              request and promote pin registers, id and way checks, write buffer, promote match
+``channel_scheduler`` (8)                clk_core              entry flops, age matrices, stamps, candidate pipeline, grant, channel buffer, die states and timers
+``command_unit``                         clk_core              command order, slot choice, queue SRAM port, command register
+``fragment_fifo``                        clk_fl to clk_core    fragment pin register, four FIFO macros, tag array, Gray pointers
+``staging``                              clk_core              slot table, scatter, staging banks, drain, fill skid
+``restart_control``                      clk_core              restart hold after ``core_rst_n`` or ``fl_rst_n``
+``ahb_registers``, ``core_registers``    hclk, clk_core        settings, counters, settings and snapshot handshakes
+``clock_controller`` (2), ``clock_mux``  clock roots           on-chip clock controllers for clk_core and clk_fl, hclk test mux
+``reset_sync`` (7)                       each receiving clock  one synchronizer per reset and receiving domain
+=======================================  ====================  ===================================================================================================
+
+Miss lifecycle
+--------------
+
+The hub names each miss by a 9-bit id, ``{channel, die, way}``, and keeps
+at most ``ENTRIES_PER_DIE`` misses per die outstanding. The id is therefore
+the address of the miss in the entry flops and in the queue SRAM, and a
+promote needs no search. A queue entry becomes valid at the edge that writes
+its payload into the queue SRAM, so a command never reads a row before it is
+written. The entry stays valid until its page has fully arrived in a staging
+slot. The id remains in use after that as the owner of the slot, until the
+fill beat with ``fill_last`` has transferred.
+
+Each entry keeps a valid, an issued and a waiter bit and an 8-bit stamp
+in flops. The issued bit is set at the grant and cleared when the entry is
+freed or aborted, and only entries that are valid and not issued are
+candidates. The die states and their transitions are listed in the
+Canberra-FS interface, Normal operation. The events that move them are:
+
+* the grant, from IDLE to GRANTED,
+* the array read transferring on the command port, from GRANTED to READING,
+  which loads the die timer with READ_TIME,
+* the timer reaching zero, from READING to READY,
+* the data-out leaving the command select stage, from READY to TRANSFER,
+* the 128th fragment of the data-out written into the slot, from TRANSFER
+  to IDLE, which also frees the entry,
+* an abort (``fl_rst_n``), from any state to IDLE, with the entry kept
+  valid and its issued bit cleared.
+
+Short of an abort, which makes its entries candidates again in any case, a
+die is therefore busy for at least the read time plus 128 fragment cycles
+after every grant. That is far longer than the two-cycle candidate
+pipeline.
+
+Request intake and write buffer
+-------------------------------
+
+``req_ready`` comes from a register, so it reflects the intake state of the
+previous cycle. A request
+accepted at edge 0 is held in the pin register. In the next cycle its id is
+checked against the valid entries, the slot owners and the requests still
+in the intake stages, and its way against ``ENTRIES_PER_DIE``. A request
+that fails is dropped and counted. One that passes enters the one-entry
+write buffer at edge 1. It is written into its queue SRAM at the end of the
+first cycle in which the command unit does not read that SRAM, and at that
+edge the intake
+raises ``entry_new_valid``, and the channel scheduler sets the entry's
+valid bit, its stamp and its row of the age matrix. With no conflict the
+entry is valid at edge 2. ``req_ready`` falls while the write buffer holds a
+request that has not been written, while any channel's age guard is active
+and while clk_core is in reset.
+
+A promote is held in its own pin register and matched in the next cycle, in
+this order: the requests in the intake stages, the valid entries, then the
+owners of occupied slots. A request that is matched carries the waiter into
+its new entry. A match on an entry or a slot is registered and broadcast
+(``promote_out_valid``), and both the channel scheduler and the slot table
+set their waiter bits at the following edge. An id can match an entry and a
+slot at once (a die in TRANSFER), and both are then set. A promote that
+matches nothing is dropped and counted. ``promote_ready`` is high except
+during reset.
+
+Channel scheduler
+-----------------
+
+Each channel has its own scheduler over its 64 entries. Order within a die
+is held by an 8 by 8 age matrix (28 bits, one per pair of ways). A new
+entry is marked younger than every valid entry of its die. Across the dies
+of a channel, entries are compared by their stamps, which come from the
+channel's arrival counter. The counter holds the stamp of the newest entry
+and wraps at 256. Stamps are compared modulo 256, which is exact while the
+live stamps of a channel span less than 128.
+
+The age guard keeps that span. A channel raises ``age_block`` while its
+counter stands 124 or more ahead of the stamp of its oldest live entry,
+and ``req_ready`` then falls at the next edge. The oldest live stamp may be
+a few cycles stale, which only makes the distance larger and the guard
+earlier, so that reduction is pipelined away from the counter.
+
+The candidate pipeline runs two cycles ahead of the pick:
+
+===========  ==============================================================================================================================================================
+stage        work
+===========  ==============================================================================================================================================================
+candidate 1  per die, from the valid, issued and waiter bits and the age matrix, the oldest candidate and the oldest waited-on candidate, as one-hot ways with their stamps
+candidate 2  per pair of dies and for both classes, the modulo-256 stamp compare, giving an 8 by 8 order matrix
+pick         among IDLE dies with a candidate, the waited-on class first, the die that is older than every other eligible die in the order matrix
+===========  ==============================================================================================================================================================
+
+The pick and the update of the die state form the block's only single-cycle
+loop. The winning die goes to GRANTED, its entry's issued bit is set and the
+grant enters the channel buffer, all at the same edge. The pick reads only
+registered die states and the registered order matrix, and no stamp compare
+or wide reduction lies in that cycle. A candidate up to two cycles old can
+name an entry that has since been granted or freed. A granted entry sits at
+a die that is no longer IDLE, and a freed entry was already issued when the
+candidate was formed, so neither can be picked.
+
+The channel buffer holds one grant ``{die, way, waiter}``. A pick is made
+only while the buffer is empty at the start of the cycle, so the loop never
+depends on the command unit in the same cycle. This allows one grant per
+channel every two cycles, four per cycle over the block, against a demand of
+one array read per page. No grant is made while ENABLE is low, while the
+first settings transfer after ``core_rst_n`` has not landed, or during the
+restart hold.
+
+Each die has its state and a 16-bit down timer. ``read_sent_valid`` from
+the command unit loads the timer with the READ_TIME in use, and the die
+becomes READY when it reaches zero. READY dies, with their way and waiter,
+are offered to the command unit as data-out candidates (``die_ready``).
+
+Command unit
+------------
+
+The command unit issues at most one command per cycle from the eight
+channel buffers and the READY dies. Its order is a waited-on data-out, a
+waited-on array read, any other data-out, then any other array read. Each
+class has its own round-robin pointer across channels. Per channel, the
+data-out candidate is chosen a cycle ahead from the READY dies, waited-on
+dies first and otherwise round-robin. A data-out needs a slot. It takes the
+slot that already belongs to its id if there is one (after ``fl_rst_n``),
+or else the lowest-numbered free slot. The slot table shows a take one
+cycle late, so the command unit masks the slot and the die of the data-out
+it selected in the previous cycle.
+
+The command pipeline has three stages:
+
+* select, which picks the command, takes the channel buffer or the slot,
+  reports the data-out to its scheduler (``dataout_valid``) and the slot to
+  the slot table (``slot_take_valid``), and drives the queue SRAM address
+  ``{channel[1:0], die, way}`` of an array read to SRAM ``channel[2]``,
+* read, in which the SRAM returns the request (218 ps plus the 10% derate),
+* the command register next to the pins, which forms ``cmd_data`` and
+  counts the command.
+
+A two-entry skid sits behind the command register. Select proceeds only when
+the stored commands and the one in the read stage leave room, so a command
+read from the SRAM always has a place when ``cmd_ready`` is low. When an
+array read transfers on the port, ``read_sent_valid`` starts its die's timer.
+The queue SRAM read has priority over a request write, which waits in the
+write buffer. The two SRAMs are independent, so a read of one and a write of
+the other share a cycle.
+
+Fragment FIFO
+-------------
+
+Fragments enter on clk_fl through a pin register and are written into four
+``fakeregfile_64x64`` macros, one 64-bit lane each, at the write pointer.
+The 10-bit tag ``{slot, offset}`` is written into a 64-entry flop array at
+the same pointer. The pointers are 7 bits (6 address bits and a wrap bit),
+kept in Gray code and passed to the other side through two-flop
+synchronizers. ``frag_ready`` is a register and falls when fewer than four
+entries are free, which covers the fragment in the pin register and the one
+accepted under the registered ready.
+
+The read side on clk_core reads the macros and the tag array at the read
+pointer and registers the fragment next to the FIFO, which starts the
+scatter bus. A tag entry is written at least two synchronizer cycles before
+the read side can see its pointer, so it is stable when read. The write side
+is reset by ``fl_rst_n`` or ``core_rst_n`` (``fl_reset``, ``core_reset_fl``)
+and the read side by either through its own synchronizers, so the FIFO is
+emptied on both sides by either reset.
+
+Staging
+-------
+
+Slot table
+~~~~~~~~~~
+
+Each of the eight slots holds its owner id, busy, filling and waiter flags,
+an arrival bitmap and a sent bitmap (128 bits each), a count of the
+fragments received for its current data-out, and a count of sent beats. A
+take from the command unit sets busy and filling, the owner and the waiter,
+and clears the fragment count. A take of a slot that the id already owns
+keeps its arrival and sent bitmaps. The slot is complete when its fragment
+count reaches 128. It then stops filling and reports ``slot_done`` to the
+scheduler, which frees the entry. Completion rests on the count and
+not on the bitmap, because after ``fl_rst_n`` the bitmap can be full before
+the re-read has returned its 128 fragments, and the rest would land in the
+slot's next page. The slot is free again when its last beat transfers on
+the fill port.
+
+Scatter
+~~~~~~~
+
+The scatter bus runs west from the FIFO register along the top of the bank
+row to a register in each bank channel. There a fragment is dropped and
+counted if its slot is not filling or the restart hold is active. Otherwise
+it is written into bank pair ``offset[1:0]`` at row ``{slot, offset[6:2]}``,
+and the arrival bit and the fragment count are updated at the same edge. A
+scatter write always proceeds. Every fragment leaving the FIFO, dropped or
+not, is reported to the restart hold (``fragment_seen``).
+
+Staging banks
+~~~~~~~~~~~~~
+
+The eight ``fakeram_256x128`` macros form four single-ported pairs of 256
+bits. Consecutive beats rotate over the pairs, so a page returned in order
+writes each pair every fourth cycle. The pair that the scatter writes is
+known one cycle ahead from its register, and the drain reads any of the
+other three in the same cycle.
+
+Drain and fill skid
+~~~~~~~~~~~~~~~~~~~
+
+A slot is eligible for draining when it is busy, has an arrived beat not yet
+sent, and is complete or waited on. Waited-on slots go first, then complete
+ones, round-robin within each class. The drain pipeline is:
+
+* pick, in which the chosen slot's lowest arrived and unsent beat outside the
+  pair being written is found and its sent bit set in the same cycle, so a
+  beat is never picked twice, and the bank read is issued,
+* read, ending in the register of the bank channel,
+* the drain bus north to a register at the fill port, which enters the fill
+  skid.
+
+The fill skid holds four beats, the fill output register among them. The
+drain picks only while the skid has a credit for every beat in flight, so
+low ``fill_ready`` loses nothing and a steady ``fill_ready`` gives one beat
+per cycle. Each beat carries the slot owner as ``fill_id`` and its offset.
+The 128th beat sent for the id carries ``fill_last``. The drain and the fill
+port keep running during the restart hold.
+
+Restart hold
+------------
+
+``restart_control`` holds the block after ``core_rst_n`` or ``fl_rst_n``
+(``abort``) so that no command reaches a die that may still be busy and no
+fragment of a command issued before the reset is written. It steps through
+these phases:
+
+#. the reset itself,
+#. waiting for the first settings transfer after the reset
+   (``settings_valid``), which is already present after ``fl_rst_n`` alone,
+#. READ_TIME cycles,
+#. QUIET_TIME cycles without a fragment leaving the FIFO, restarted by each
+   fragment.
+
+While the hold is active, no grant is made, the command unit selects
+nothing, and the scatter drops and counts every fragment. A die read started
+before the reset has finished by the end of phase 3, and the back end's
+stale fragments have stopped by the end of phase 4, which is the back end's
+obligation (Canberra-FS integration notes, Flash back end).
+
+Registers and handshakes
+------------------------
+
+``ahb_registers`` decodes the AHB-Lite port on hclk and holds CONTROL,
+READ_TIME and QUIET_TIME. ``core_registers`` holds the clk_core copy of
+the settings and the nine 32-bit counters, which count the events of
+``count_event``. The register map is in the Canberra-FS interface,
+Registers.
+
+The settings handshake carries all three settings at once. The hclk side
+holds the values steady, flips ``settings_toggle`` and waits for
+``settings_ack_toggle``. It starts a transfer after every write to a setting
+and whenever either side leaves reset, so a clk_core copy reset to its
+defaults by ``core_rst_n`` is reloaded with the programmed values. The
+clk_core side captures the values when the synchronized toggle differs from
+its own copy, sets ``settings_valid`` and returns the toggle. A write that
+arrives during a transfer is sent by the next one.
+
+A counter read flips ``snapshot_toggle`` with the counter index, and
+``ahb_hreadyout`` stays low. The clk_core side copies the counter into
+``snapshot_data`` and returns the toggle, and the read completes with that
+value. A counter read while clk_core is in reset, or one pending when
+clk_core enters reset, ends with the two-cycle ERROR response, because no
+snapshot would come.
+
+Clocks and test
+---------------
+
+========  ============================  ========  ======================  ===============  ====================================
+clock     source                        period    func                    shift            capture
+========  ============================  ========  ======================  ===============  ====================================
+clk_core  DRAM-cache PLL                1.111 ns  through its controller  scan_clk         two pulses per trigger when selected
+clk_fl    flash back end, asynchronous  1.0 ns    through its controller  scan_clk         two pulses per trigger when selected
+hclk      fabric, asynchronous          2.5 ns    through the test mux    scan_clk         scan_clk
+scan_clk  tester                        10 ns     unused                  every scan flop  the hclk domain
+========  ============================  ========  ======================  ===============  ====================================
+
+Each clock controller contains a trigger synchronizer and a pulse counter on
+the raw functional clock, an ICG cell and a clock mux built from AO22 and
+inverter cells, since the kit has no mux cell. The ICG enable always comes
+from a controller flop, so no case analysis holds it constant and the
+functional registers stay timed in every mode. In func the flop holds the
+enable high. In shift the mux passes scan_clk. In capture a rising edge of
+``scan_trigger`` opens the ICG for exactly two functional periods, but only
+in the controller whose ``DOMAIN`` equals ``scan_domain``. The other fast
+domain and the scan_clk domain receive no pulse, so no crossing is captured
+at speed. The controller's own flops run in every mode, are not scanned, and
+are clocked from a branch balanced to the rest of the tree. The hclk domain
+has a plain test mux (``clock_mux``) selected by ``scan_mode``.
+
+=======  =============  ===========  ======================================================
+mode     ``scan_mode``  ``scan_en``  clocks in the constraints
+=======  =============  ===========  ======================================================
+func     0              0            clk_core, clk_fl, hclk
+shift    1              1            scan_clk, with clk_core and clk_fl for the controllers
+capture  1              0            clk_core, clk_fl, scan_clk
+=======  =============  ===========  ======================================================
+
+Clocks are created on their ports under their port names, with no generated
+clocks at the controllers. Crossings are bounded by ``set_max_delay
+-ignore_clock_latency`` at the faster clock's period with ``set_false_path
+-hold``, in every mode. In capture the same bound stands, with the reason
+that cross-domain paths are not captured at speed.
+
+Scan uses 16 chains balanced within 5%. Flops are mapped to DFFHQN and
+replaced by SDFH cells after synthesis. A chain passes from one clock tree
+to another only through a lockup latch. Scan flops have no asynchronous
+reset, so the RTL uses synchronous resets behind the reset synchronizers.
+
+Resets
+------
+
+Every reset pin is asynchronous and reaches each domain that needs it
+through its own ``reset_sync``, which asserts and releases through two
+flops of the receiving clock. With ``scan_mode`` high the synchronizer is
+bypassed, so the tester controls every reset. The seven synchronizers are:
+
+==============  ==================  =================  ==================
+pin             clk_core            clk_fl             hclk
+==============  ==================  =================  ==================
+``core_rst_n``  ``core_reset``      ``core_reset_fl``  ``core_reset_ahb``
+``fl_rst_n``    ``fl_reset_core``   ``fl_reset``
+``hresetn``     ``ahb_reset_core``                     ``ahb_reset``
+==============  ==================  =================  ==================
+
+The outcome of each reset alone is given in the Canberra-FS interface,
+Resets. Inside the block it is reached as follows.
+
+``core_rst_n`` clears every clk_core flop to its default, which empties the
+entries, dies, slots and counters and returns the settings copy to its
+defaults with ``settings_valid`` low. The FIFO is emptied on both sides and
+``frag_ready`` is low. The hclk side starts a settings transfer when
+``core_reset_ahb`` falls, and the restart hold follows.
+
+``fl_rst_n`` empties the FIFO and, through ``fl_reset_core`` as ``abort``,
+flushes the channel buffers and the command pipeline, so ``cmd_valid``
+falls. Every die that is not IDLE returns to IDLE and its entry, still
+valid, has its issued bit cleared and is picked again. Every slot keeps its
+owner, its arrival and sent bitmaps and its waiter flag, and stops filling.
+A slot left without a data-out is taken again by its own id, so a re-read
+page lands in the same slot and only beats not yet sent leave. The beats
+kept from before the reset are of the same flash row, so they equal the data
+of the re-read. The restart hold follows.
+
+``hresetn`` returns the hclk registers to their defaults. The clk_core copy
+keeps its values until the settings transfer that the hclk side starts on
+leaving reset, which carries the defaults. Traffic goes on.
+
+No port accepts a transfer while the logic behind it is in reset.
+``req_ready`` and ``promote_ready`` are low during ``core_rst_n``,
+``frag_ready`` during either ``core_rst_n`` or ``fl_rst_n``, and
+``cmd_valid`` and ``fill_valid`` are low during ``core_rst_n``.
+
+Errors
+------
+
+The errors and their counters are listed in the Canberra-FS interface,
+Errors. They are detected at these points:
+
+===================================================================  ====================================================
+case                                                                 detected in
+===================================================================  ====================================================
+request with an id in use, or with an unused way                     intake check stage, the cycle after the pin register
+promote that matches nothing                                         intake match stage, the cycle after the pin register
+fragment for a slot that is not filling, or during the restart hold  scatter register in the bank channel
+AHB access to an unmapped address                                    ``ahb_registers`` address decode
+counter read while clk_core is in reset                              ``ahb_registers``, from ``core_reset_ahb``
+===================================================================  ====================================================
+
+The block relies on the back end returning each offset exactly once per
+data-out, and on the end of stale fragments within READ_TIME plus
+QUIET_TIME after a reset. A duplicated fragment would complete its slot
+early, and a late one could be written into the slot's next page. Neither
+can be detected at the port.
+
+Memories
+--------
+
+=====================  =====  ==========  =================================================================  =============
+macro                  count  size (um)   use                                                                wrapper
+=====================  =====  ==========  =================================================================  =============
+``fakeram_256x64``     2      16.72 x 42  request payload, SRAM 0 for channels 0 to 3 and SRAM 1 for 4 to 7  ``queue_ram``
+``fakeram_256x128``    8      16.72 x 84  staging banks in four pairs of 256 bits                            ``stage_ram``
+``fakeregfile_64x64``  4      8.36 x 28   fragment FIFO, one 64-bit lane each, write mask tied on            ``fifo_ram``
+=====================  =====  ==========  =================================================================  =============
+
+=================  =====================  ============================
+memory             selected by            row
+=================  =====================  ============================
+queue SRAM         ``channel[2]``         ``{channel[1:0], die, way}``
+staging bank pair  ``offset[1:0]``        ``{slot, offset[6:2]}``
+FIFO macro         lane (64 bits of 256)  write or read pointer
+=================  =====================  ============================
+
+At 4 entries per die, ``way[2]`` is zero and half of each queue SRAM is
+unused. All fourteen macros are the kit's abstracts with typical-only
+Liberty, so their timing carries a 10% derate and every figure that rests
+on them is an estimate. They have no layout. The kit's Verilog model of
+``fakeregfile_64x64`` does not match its Liberty pins, so the project keeps
+its own behavioural model.
+
+Protocol models
+---------------
+
+The miss protocol is checked in two Murphi models before the RTL. The
+message model has one channel, two dies, two entries per die and two slots
+of two beats, with promotes, ``fl_rst_n`` aborts and id reuse at every
+point. Any message that a state does not expect is an error. The pipeline
+model follows the pick loop, the candidate pipeline, the channel buffer and
+slot allocation cycle by cycle, with the stamps near the age guard. Both
+check ownership of ids and slots, that every beat is sent once with the
+data of its page, the order of grants, and freedom from deadlock. A
+counterexample becomes a bench test and a row of the design review.
+
+Floorplan
+---------
+
+The outline is a rectangle of 2:1 with the long edge north. The core is
+sized at 54% utilization, counting standard cells and macros.
+
+============  =============================================================================================================================================================================================
+region        contents
+============  =============================================================================================================================================================================================
+north band    port registers in pin order, the fill skid, and the FIFO write side at the east end
+north-east    the four FIFO macros, pins facing west to the scatter logic
+south         the staging banks in one row flush with the south core edge, two mirrored pairs each side of the clock pins, each pair's pins facing a channel between its two macros that holds its read and write registers
+west          the two queue SRAMs flush with the west core edge, pins facing east, with the entry flops and the schedulers beside them
+south-west    AHB registers and counters, next to their pins
+south centre  both clock controllers and the hclk test mux, at the clock pins
+============  =============================================================================================================================================================================================
+
+Keeping the banks off the north edge leaves the north band to the port
+registers. The drain bus runs north from the bank channels to the fill pins,
+and the scatter bus runs west from the FIFOs along the top of the banks, so
+the two 256-bit buses do not cross. Each bus is registered once near its
+source and once near its sinks. Macros have halos, and the mouths of the
+bank channels have soft blockages.
+
+The wide interfaces sit on the north edge on M5 in the hub's pin order,
+west to east. The pins are 0.48 um apart (ten M5 tracks).
+
+=====  ================  ============  =========
+group  interface         pins          span (um)
+=====  ================  ============  =========
+1      request, promote  66 + 11 = 77  37.0
+2      fill              275           132.0
+3      command           66            31.7
+4      fragment return   268           128.6
+\      total             686           329.3
+=====  ================  ============  =========
+
+The south edge carries the AHB port (86 pins), the test pins (36) and the
+clocks and resets (7), 129 pins in all.
+
+The power grid has M1 and M2 rails, M5 and M6 straps over the core and the
+macros, and M8 and M9 straps that form the block's supply pins. The macros'
+M4 supply stripes connect to the M5 straps. M7 carries signals only, apart
+from via stacks.
+
+Clock tree
+----------
+
+clk_core and clk_fl each have a mean insertion delay of 350 ps at the slow
+corner from the clock pin, through the controller, to every flop and SRAM
+clock pin, with every sink inside an 80 ps skew window. The controller takes
+at most 90 ps. The trunk runs on M6 and M7 with the clock wire RC set to
+those layers, and the clock cells are SLVT. The SRAM clock pins are taken
+off the macro tree and hung on the register tree after CTS. hclk and
+scan_clk have no insertion or skew target beyond timing closure.
+
+Sizes and margins
+-----------------
+
+=====================================  ========================================================  =========================================
+quantity                               derivation                                                result
+=====================================  ========================================================  =========================================
+fill throughput                        32 B x 0.9 GHz                                            28.8 GB/s
+fragment port capacity                 32 B x 1.0 GHz                                            32 GB/s
+interleaved drain bound                8 x 128 beats per (1,024 + 128) cycles = 1,024/1,152      0.89 beats per cycle, 25.6 GB/s
+outstanding misses                     8 channels x 8 dies x 8 (or 4) entries                    512 (or 256)
+data-out latency allowed at full rate  8 slots x 128 cycles, less 128 fill and 128 drain cycles  about 768 cycles
+macro area                             2 x 16.72 x 42 + 8 x 16.72 x 84 + 4 x 8.36 x 28           13,577 um2
+core at 54%                            (18,000 + 13,577) / 0.54, at 2:1                          58,500 um2, about 342 x 171 um
+north pins                             686 x 0.48 um                                             329 um of 342 um
+clk_core port, inside                  1,111 - 440 - 30                                          641 ps
+clk_fl port, inside                    1,000 - 400 - 30                                          570 ps
+AHB port, inside                       2,500 - 1,100 - 75                                        1,325 ps
+SRAM read                              218 ps x 1.1, then one register                           240 ps of 1,081 ps
+insertion delay                        350 - 90 (controller) - about 50 (last stage)             about 210 ps for trunk and branches
+age guard                              124 + 3 requests in flight                                newest stamp at most 127 ahead, below 128
+IR drop                                2% x 0.7 V                                                14 mV per rail
+macro power                            8 x 3 + 2 x 1.5 + 4 x 1 mW                                31 mW
+promote latency                        see below                                                 7 of 8 cycles
+=====================================  ========================================================  =========================================
+
+Throughput is one beat per cycle when the back end returns each page's
+fragments back to back. If all eight channels return their pages
+interleaved, every slot fills at an eighth of the rate, so a slot is held
+for at least 1,024 fill cycles plus 128 drain cycles per page, and eight
+slots carry at most 1,024 beats in 1,152 cycles. The interleaved run
+records this figure.
+
+The 18,000 um2 of standard cells is the estimate before synthesis. The
+final outline is fixed from the first synthesis, see the run record. The
+far registers are about 340 um from the clock pins at the south centre
+(171 um across and 171 um up), so the trunk needs SLVT repeaters on M6 and
+M7 to stay within about 210 ps.
+
+A port register sits next to its pins, so the inside share of each port
+budget holds one flop and the wire to the pin. The SRAM read leaves 841 ps,
+less the 5% derate, to reach the register in the bank channel, and the
+drain and scatter buses each spend a full cycle between their two
+registers.
+
+The age guard counts from the newest stamp. When the distance reaches 124,
+three more requests can still be stamped: the one accepted under the
+registered ``req_ready``, the one in the pin register and the one in the
+write buffer. The newest stamp is then at most 127 ahead of the oldest, and
+modulo-256 order stays exact. A guard of 125 would allow 128, which is
+ambiguous.
+
+The IR budget of 14 mV per rail is the block's share, measured from its M8
+and M9 pins at the workload's power.
+
+A promote for an entry accepted at least 4 cycles earlier, at an IDLE die
+in an empty channel with ``cmd_ready`` high, reaches ``cmd_valid`` as
+follows (edge 0 is the promote transfer):
+
+====  ==============================================
+edge  event
+====  ==============================================
+0     promote in its pin register
+1     match registered
+2     waiter bit set
+3     candidate 1
+4     candidate 2
+5     pick, die GRANTED, grant in the channel buffer
+6     command select, queue SRAM read
+7     command register, ``cmd_valid`` high
+====  ==============================================
+
+This leaves one cycle of the 8-cycle requirement.

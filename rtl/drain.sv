@@ -1,0 +1,251 @@
+module drain
+  import fs_pkg::*;
+#(
+  parameter int CREDITS = 4,
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1)
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  input  logic [SLOTS-1:0]     slot_busy,
+  input  logic [SLOTS-1:0]     slot_waiter,
+  input  logic [SLOTS-1:0]     slot_complete,
+  input  logic [ID_BITS-1:0]   slot_owner [SLOTS],
+  input  logic [BEATS-1:0]     slot_arrival [SLOTS],
+  input  logic [BEATS-1:0]     slot_sent [SLOTS],
+  input  logic [7:0]           slot_sent_count [SLOTS],
+
+  input  logic                 block_valid,
+  input  logic [1:0]           block_pair,
+
+  output logic [3:0]           read_valid,
+  output logic [7:0]           read_row,
+  input  logic [BEAT_BITS-1:0] read_data [4],
+
+  output logic                 sent_valid,
+  output logic [2:0]           sent_slot,
+  output logic [6:0]           sent_offset,
+
+  output logic                 beat_valid,
+  output logic [BEAT_BITS-1:0] beat_data,
+  output logic [2:0]           beat_slot,
+  output logic [ID_BITS-1:0]   beat_id,
+  output logic [6:0]           beat_offset,
+  output logic                 beat_last,
+  input  logic                 beat_taken
+);
+
+  logic [SLOTS-1:0] eligible;
+  logic [3:0]       candidate_found [SLOTS];
+  logic [3:0]       candidate_valid [SLOTS];
+  logic [4:0]       candidate_index [SLOTS][4];
+  logic [SLOTS-1:0] slot_ready;
+  logic [31:0]      sent_row_hit;
+
+  logic [2:0]       primary_slot;
+  logic             primary_valid;
+  logic [2:0]       backup_slot;
+  logic             backup_valid;
+
+  logic [3:0]       blocked;
+  logic [3:0]       primary_usable;
+  logic [3:0]       backup_usable;
+  logic             use_primary;
+  logic [3:0]       lane_usable;
+  logic [3:0]       lane_after;
+  logic             after_found;
+  logic [1:0]       after_pair;
+  logic             pick_found;
+  logic [1:0]       pick_pair;
+  logic [1:0]       last_pair;
+  logic [1:0]       wrap_pair;
+  logic [2:0]       pick_slot;
+  logic [4:0]       pick_index;
+  logic [CREDIT_BITS-1:0] credit;
+  logic             issue;
+
+  logic             tag_valid [2];
+  logic [2:0]       tag_slot [2];
+  logic [1:0]       tag_pair [2];
+  logic [4:0]       tag_row [2];
+  logic [ID_BITS-1:0] tag_id [2];
+  logic             tag_last [2];
+
+  // beat search, one candidate per slot and bank pair
+  assign eligible = slot_busy & (slot_complete | slot_waiter);
+
+  always_comb begin
+    sent_row_hit = '0;
+    sent_row_hit[sent_offset[6:2]] = 1'b1;
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      logic [31:0] waiting;
+      logic [31:0] unsent;
+      logic        found;
+      logic [4:0]  index;
+      logic        issued_here;
+
+      // the beat in the sent register is not yet in the bitmap
+      assign issued_here = sent_valid & (sent_slot == slot) & (sent_offset[1:0] == pair);
+
+      for (genvar row = 0; row < 32; row++) begin : g_row
+        assign unsent[row] = slot_arrival[slot][row*4 + pair] & ~slot_sent[slot][row*4 + pair];
+      end
+
+      assign waiting = unsent & ~(sent_row_hit & {32{issued_here}});
+
+      find_first #(.WIDTH(32)) u_search (
+        .bits  (waiting),
+        .found (found),
+        .index (index)
+      );
+
+      assign candidate_found[slot][pair] = found & eligible[slot];
+
+      // the candidate just issued is stale for one cycle
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          candidate_valid[slot][pair] <= 1'b0;
+        end else begin
+          candidate_valid[slot][pair] <= candidate_found[slot][pair] & ~(issue & (pick_slot == slot) & (pick_pair == pair));
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        candidate_index[slot][pair] <= index;
+      end
+    end
+
+    // slot order ignores the one-cycle gap after an issue
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_ready[slot] <= 1'b0;
+      end else begin
+        slot_ready[slot] <= |candidate_found[slot];
+      end
+    end
+  end
+
+  // slot order: waited-on slots first, otherwise round robin staying on the current slot
+  drain_order u_order (
+    .clk           (clk),
+    .reset         (reset),
+    .slot_ready    (slot_ready),
+    .slot_waiter   (slot_waiter),
+    .primary_slot  (primary_slot),
+    .primary_valid (primary_valid),
+    .backup_slot   (backup_slot),
+    .backup_valid  (backup_valid)
+  );
+
+  // pick a pair that the scatter leaves free next cycle
+  always_comb begin
+    blocked = '0;
+    blocked[block_pair] = block_valid;
+  end
+
+  assign primary_usable = candidate_valid[primary_slot] & ~blocked & {4{primary_valid}};
+  assign backup_usable = candidate_valid[backup_slot] & ~blocked & {4{backup_valid}};
+  assign use_primary = |primary_usable;
+  assign lane_usable = use_primary ? primary_usable : backup_usable;
+  assign pick_slot = use_primary ? primary_slot : backup_slot;
+
+  // pairs in turn, so that a slot's last beats do not pile up in one pair
+  assign lane_after = lane_usable & (4'b1110 << last_pair);
+
+  find_first #(.WIDTH(4)) u_pair_after (
+    .bits  (lane_after),
+    .found (after_found),
+    .index (after_pair)
+  );
+
+  find_first #(.WIDTH(4)) u_pair_wrap (
+    .bits  (lane_usable),
+    .found (pick_found),
+    .index (wrap_pair)
+  );
+
+  assign pick_pair = after_found ? after_pair : wrap_pair;
+
+  assign pick_index = use_primary ? candidate_index[primary_slot][pick_pair] : candidate_index[backup_slot][pick_pair];
+  assign issue = pick_found & (credit != '0);
+
+  // bank read request
+  for (genvar pair = 0; pair < 4; pair++) begin : g_read
+    assign read_valid[pair] = issue & (pick_pair == pair);
+  end
+
+  assign read_row = {pick_slot, pick_index};
+
+  // credits for the output buffer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit <= CREDIT_BITS'(CREDITS);
+    end else begin
+      credit <= credit - CREDIT_BITS'(issue) + CREDIT_BITS'(beat_taken);
+    end
+  end
+
+  // sent register, it sets the sent bit next cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_pair <= '0;
+    end else if (issue) begin
+      last_pair <= pick_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      sent_slot <= pick_slot;
+      sent_offset <= {pick_index, pick_pair};
+    end
+  end
+
+  // beat tags alongside the bank read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_valid[0] <= 1'b0;
+      tag_valid[1] <= 1'b0;
+    end else begin
+      tag_valid[0] <= sent_valid;
+      tag_valid[1] <= tag_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent_valid) begin
+      tag_slot[0] <= sent_slot;
+      tag_pair[0] <= sent_offset[1:0];
+      tag_row[0] <= sent_offset[6:2];
+      tag_id[0] <= slot_owner[sent_slot];
+      tag_last[0] <= slot_sent_count[sent_slot] == 8'(BEATS - 1);
+    end
+    if (tag_valid[0]) begin
+      tag_slot[1] <= tag_slot[0];
+      tag_pair[1] <= tag_pair[0];
+      tag_row[1] <= tag_row[0];
+      tag_id[1] <= tag_id[0];
+      tag_last[1] <= tag_last[0];
+    end
+  end
+
+  // beat to the output buffer
+  assign beat_valid = tag_valid[1];
+  assign beat_data = read_data[tag_pair[1]];
+  assign beat_slot = tag_slot[1];
+  assign beat_id = tag_id[1];
+  assign beat_offset = {tag_row[1], tag_pair[1]};
+  assign beat_last = tag_last[1];
+
+endmodule
