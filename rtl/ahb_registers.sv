@@ -135,7 +135,9 @@ module ahb_registers
   logic core_reset_previous;
 
   assign settings_idle = settings_ack == settings_toggle;
-  assign settings_start = settings_owed && settings_idle;
+  // no transfer starts while clk_core is in reset, so the first one that
+  // lands afterwards carries the values written meanwhile
+  assign settings_start = settings_owed && settings_idle && !core_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -184,7 +186,7 @@ module ahb_registers
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
+      hreadyout <= 1'b0;
       hresp <= 1'b0;
       hrdata <= '0;
       counter_index <= '0;

@@ -3,7 +3,7 @@ package fs_pkg;
   // geometry
   localparam int CHANNELS = 8;
   localparam int DIES = 8;
-  localparam int ENTRIES_PER_DIE = 8;
+  localparam int ENTRIES_PER_DIE = 4;
   localparam int WAY_BITS = $clog2(ENTRIES_PER_DIE);
   localparam int CHANNEL_ENTRIES = DIES * ENTRIES_PER_DIE;
   localparam int ID_BITS = 9;

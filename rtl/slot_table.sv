@@ -38,12 +38,13 @@ module slot_table
   logic [SLOTS-1:0]   take_fresh;
   logic [SLOTS-1:0]   take_again;
   logic [SLOTS-1:0]   promote_hit;
-  logic [SLOTS-1:0]   done_reported;
+  logic [SLOTS-1:0]   release_pending;
   logic [SLOTS-1:0]   done_pending;
   logic [SLOTS-1:0]   done_select;
   logic               done_found;
   logic [2:0]         done_slot;
   logic [3:0]         quarter_full [SLOTS];
+  logic [7:0]         fragment_count [SLOTS];
 
   assign promote_take = promote_valid & (promote_id == take_id);
 
@@ -61,10 +62,12 @@ module slot_table
     assign sent_here = sent_valid & (sent_slot == slot);
     assign free_here = free_valid & (free_slot == slot);
 
-    // a slot completes once, and again after a take of the same owner
-    assign done_pending[slot] = slot_busy[slot] & slot_complete[slot] & (slot_filling[slot] | ~done_reported[slot]);
+    // a data-out completes when its own 128 fragments are in, not when the
+    // bitmap fills: beats kept across fl_rst_n would otherwise let the slot
+    // complete, drain and be reused while the repeated fragments still come
+    assign done_pending[slot] = slot_filling[slot] & fragment_count[slot][7];
 
-    // ownership
+    // ownership, released only once no data-out is outstanding
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_busy[slot] <= 1'b0;
@@ -72,8 +75,29 @@ module slot_table
       end else if (take_fresh[slot]) begin
         slot_busy[slot] <= 1'b1;
         slot_owner[slot] <= take_id;
-      end else if (free_here) begin
+      end else if ((free_here | release_pending[slot]) & ~slot_filling[slot]) begin
         slot_busy[slot] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        release_pending[slot] <= 1'b0;
+      end else if (take_fresh[slot] | ~slot_filling[slot]) begin
+        release_pending[slot] <= 1'b0;
+      end else if (free_here) begin
+        release_pending[slot] <= 1'b1;
+      end
+    end
+
+    // fragments of the current data-out
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        fragment_count[slot] <= '0;
+      end else if (take_fresh[slot] | take_again[slot]) begin
+        fragment_count[slot] <= '0;
+      end else if (arrival_here) begin
+        fragment_count[slot] <= fragment_count[slot] + 8'd1;
       end
     end
 
@@ -85,7 +109,7 @@ module slot_table
         slot_filling[slot] <= 1'b0;
       end else if (take_fresh[slot] | take_again[slot]) begin
         slot_filling[slot] <= 1'b1;
-      end else if (done_select[slot] | free_here) begin
+      end else if (done_select[slot]) begin
         slot_filling[slot] <= 1'b0;
       end
     end
@@ -108,20 +132,15 @@ module slot_table
       if (reset) begin
         slot_arrival[slot] <= '0;
         quarter_full[slot] <= '0;
-        done_reported[slot] <= 1'b0;
       end else if (take_fresh[slot]) begin
         slot_arrival[slot] <= '0;
         quarter_full[slot] <= '0;
-        done_reported[slot] <= 1'b0;
       end else begin
         if (arrival_here) begin
           slot_arrival[slot][arrival_offset] <= 1'b1;
         end
         for (int quarter = 0; quarter < 4; quarter++) begin
           quarter_full[slot][quarter] <= &slot_arrival[slot][quarter*32 +: 32];
-        end
-        if (done_select[slot]) begin
-          done_reported[slot] <= 1'b1;
         end
       end
     end

@@ -1,0 +1,1715 @@
+`timescale 1ns/1ps
+
+module canberra_fs_tb;
+
+  import fs_pkg::*;
+  import canberra_fs_ref::*;
+
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h000;
+  localparam logic [11:0] ADDRESS_READ_TIME = 12'h004;
+  localparam logic [11:0] ADDRESS_QUIET_TIME = 12'h008;
+  localparam logic [11:0] ADDRESS_COUNTERS = 12'h010;
+  localparam int RUN_LIMIT_CYCLES = 40000;
+  localparam real SETTLE = 0.05;
+
+  // clocks and resets
+  real  core_period = 1.111;
+  logic clk_core = 1'b0;
+  logic clk_fl = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fl_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // ports
+  logic                 req_valid = 1'b0;
+  logic                 req_ready;
+  logic [63:0]          req_data = '0;
+  logic                 promote_valid = 1'b0;
+  logic                 promote_ready;
+  logic [8:0]           promote_id = '0;
+  logic                 fill_valid;
+  logic                 fill_ready = 1'b0;
+  logic [BEAT_BITS-1:0] fill_data;
+  logic [8:0]           fill_id;
+  logic [6:0]           fill_offset;
+  logic                 fill_last;
+  logic                 cmd_valid;
+  logic                 cmd_ready = 1'b0;
+  logic [63:0]          cmd_data;
+  logic                 frag_valid = 1'b0;
+  logic                 frag_ready;
+  logic [BEAT_BITS-1:0] frag_data = '0;
+  logic [2:0]           frag_slot = '0;
+  logic [6:0]           frag_offset = '0;
+  logic                 ahb_hsel = 1'b0;
+  logic [11:0]          ahb_haddr = '0;
+  logic [1:0]           ahb_htrans = '0;
+  logic                 ahb_hwrite = 1'b0;
+  logic [2:0]           ahb_hsize = 3'd2;
+  logic [31:0]          ahb_hwdata = '0;
+  logic                 ahb_hready;
+  logic                 ahb_hreadyout;
+  logic [31:0]          ahb_hrdata;
+  logic                 ahb_hresp;
+  logic                 scan_mode = 1'b0;
+  logic                 scan_en = 1'b0;
+  logic                 scan_trigger = 1'b0;
+  logic                 scan_domain = 1'b0;
+  logic [15:0]          scan_in = '0;
+  logic [15:0]          scan_out;
+
+  // a single subordinate drives the bus ready
+  assign ahb_hready = ahb_hreadyout;
+
+  canberra_fs dut (
+    .clk_core      (clk_core),
+    .clk_fl        (clk_fl),
+    .hclk          (hclk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .fl_rst_n      (fl_rst_n),
+    .hresetn       (hresetn),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .promote_valid (promote_valid),
+    .promote_ready (promote_ready),
+    .promote_id    (promote_id),
+    .fill_valid    (fill_valid),
+    .fill_ready    (fill_ready),
+    .fill_data     (fill_data),
+    .fill_id       (fill_id),
+    .fill_offset   (fill_offset),
+    .fill_last     (fill_last),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .frag_valid    (frag_valid),
+    .frag_ready    (frag_ready),
+    .frag_data     (frag_data),
+    .frag_slot     (frag_slot),
+    .frag_offset   (frag_offset),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_trigger  (scan_trigger),
+    .scan_domain   (scan_domain),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  canberra_fs_model model;
+  string            test_name = "";
+  int               seed = 1;
+
+  // random streams, one per process so that stimulus does not depend on process order
+  logic [63:0] random_core = 64'h1;
+  logic [63:0] random_flash = 64'h2;
+  logic [63:0] random_test = 64'h3;
+
+  function automatic int unsigned draw(inout logic [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[31:0] ^ state[63:32];
+  endfunction
+
+  function automatic bit chance(inout logic [63:0] state, input int percent);
+    if (percent >= 100) return 1'b1;
+    if (percent <= 0) return 1'b0;
+    return (draw(state) % 100) < percent;
+  endfunction
+
+  function automatic int below(inout logic [63:0] state, input int limit);
+    return int'(draw(state) % limit);
+  endfunction
+
+  // run control
+  int  core_cycle = 0;
+  bit  monitor_on = 1'b0;
+  bit  trace = 1'b0;
+  bit  finished = 1'b0;
+
+  task automatic bench_fail(string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s (cycle %0d, %0.3f ns)", reason, core_cycle, $realtime);
+      $finish(0);
+    end
+  endtask
+
+  string deferred_failure = "";
+
+  // a failure that lets the run go on, so that later checks still report
+  function automatic void defer_fail(string reason);
+    $display("check failed: %s (cycle %0d)", reason, core_cycle);
+    if (deferred_failure == "") deferred_failure = reason;
+  endfunction
+
+  task automatic bench_pass();
+    if (model.error != "") bench_fail(model.error);
+    if (deferred_failure != "") bench_fail(deferred_failure);
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("BENCH PASS");
+    $finish(0);
+  endtask
+
+  // clock generation, edges placed on absolute times so that the mean period is exact
+  initial begin
+    longint edges;
+    edges = 0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      edges++;
+      #((edges * core_period / 2.0) - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      #0.5;
+      clk_fl = ~clk_fl;
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever begin
+      #1.25;
+      hclk = ~hclk;
+    end
+  end
+
+  // settings in use, as far as the ports can tell
+  int read_time_set = 512;
+  int quiet_time_set = 64;
+  int read_time_floor_value = 512;
+  int read_time_change_cycle = -1000;
+
+  function automatic int read_time_floor();
+    if (core_cycle - read_time_change_cycle < 80 && read_time_floor_value < read_time_set)
+      return read_time_floor_value;
+    return read_time_set;
+  endfunction
+
+  function automatic void note_read_time(int value);
+    read_time_floor_value = read_time_floor();
+    if (value < read_time_floor_value) read_time_floor_value = value;
+    read_time_set = value;
+    read_time_change_cycle = core_cycle;
+  endfunction
+
+  // reset tracking
+  int  core_reset_cycle = 0;
+  real core_reset_time = 0.0;
+  int  core_release_cycle = 0;
+  int  fl_reset_cycle = 0;
+  real fl_reset_time = 0.0;
+  int  fl_release_cycle = 0;
+  int  last_reset_cycle = 0;
+  bit  core_port_block = 1'b0;
+
+  // hub
+  logic [63:0] request_queue [$];
+  bit          request_paired [$];
+  logic [8:0]  promote_queue [$];
+  bit          hub_busy [IDS];
+  bit          hub_auto = 1'b0;
+  int          hub_limit = 16;
+  logic [7:0]  hub_channels = 8'hFF;
+  logic [7:0]  hub_dies = 8'hFF;
+  int          hub_rate = 100;
+  int          hub_promote_rate = 0;
+  int          hub_pair_rate = 0;
+  bit          hub_reserved_bits = 1'b0;
+  int          row_sequence = 0;
+  bit          pair_pending = 1'b0;
+  bit          promote_is_pair = 1'b0;
+
+  // fill sink and command acceptor
+  int fill_ready_percent = 100;
+  int cmd_ready_percent = 100;
+
+  // port events and logs
+  int         requests_accepted = 0;
+  int         channel_accepted [CHANNELS];
+  int         request_block_run = 0;
+  int         fill_beats_total = 0;
+  int         commands_total = 0;
+  int         array_reads_total = 0;
+  int         data_outs_total = 0;
+  int         first_command_after_reset = -1;
+  int         last_request_cycle [IDS];
+  int         last_promote_cycle = -1;
+  logic [8:0] array_read_log [$];
+  int         array_read_log_cycle [$];
+  logic [8:0] fill_log [$];
+  bit         fill_log_last [$];
+
+  // sampled at the falling edge for the coming rising edge
+  bit                   request_fire = 1'b0;
+  bit                   promote_fire = 1'b0;
+  bit                   fill_fire = 1'b0;
+  bit                   command_fire = 1'b0;
+  bit                   fill_held = 1'b0;
+  logic [BEAT_BITS-1:0] fill_held_data = '0;
+  logic [8:0]           fill_held_id = '0;
+  logic [6:0]           fill_held_offset = '0;
+  logic                 fill_held_last = 1'b0;
+  bit                   command_held = 1'b0;
+  logic [63:0]          command_held_data = '0;
+
+  // flash back end: pages in flight, one entry per data-out
+  int          job_serial [$];
+  int          job_id [$];
+  int          job_slot [$];
+  logic [47:0] job_row [$];
+  int          job_generation [$];
+  real         job_start [$];
+  int          job_next [$];
+  int          job_stride [$];
+  int          job_base [$];
+  int          job_order [$];
+  int          job_count = 0;
+  int          generation = 0;
+  real         old_job_deadline = 1.0e12;
+  bit          count_old_fragments = 1'b0;
+  int          old_fragments_counted = 0;
+  int          backend_mode = 0;
+  int          backend_order = 0;
+  int          fragment_percent = 100;
+  real         backend_latency = 10.0;
+  int          withhold_a = -1;
+  int          withhold_b = -1;
+  int          stray_slot [$];
+  int          stray_offset [$];
+  bit          fragment_fire = 1'b0;
+  int          presented_serial = -1;
+  bit          presented_stray = 1'b0;
+  bit          frag_ready_fell = 1'b0;
+  real         last_old_fragment_time = -1.0;
+  int          last_old_fragment_cycle = -1000;
+  bit          flash_in_reset = 1'b0;
+  real         recent_fragment_time [$];
+
+  function automatic int job_index(int serial);
+    for (int index = 0; index < job_serial.size(); index++) begin
+      if (job_serial[index] == serial) return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic int job_offset(int index);
+    int step;
+    step = job_next[index];
+    case (job_order[index])
+      0: return step;
+      1: return (step * job_stride[index] + job_base[index]) % BEATS;
+      default: return ((step % 32) << 2) | (step / 32);
+    endcase
+  endfunction
+
+  function automatic void delete_job(int index);
+    job_serial.delete(index);
+    job_id.delete(index);
+    job_slot.delete(index);
+    job_row.delete(index);
+    job_generation.delete(index);
+    job_start.delete(index);
+    job_next.delete(index);
+    job_stride.delete(index);
+    job_base.delete(index);
+    job_order.delete(index);
+  endfunction
+
+  function automatic int live_jobs();
+    int total;
+    total = 0;
+    for (int index = 0; index < job_serial.size(); index++) begin
+      if (job_generation[index] == generation) total++;
+    end
+    return total;
+  endfunction
+
+  function automatic void add_job(int id, int slot);
+    job_count++;
+    job_serial.push_back(job_count);
+    job_id.push_back(id);
+    job_slot.push_back(slot);
+    job_row.push_back(model.row[id]);
+    job_generation.push_back(generation);
+    job_start.push_back($realtime + backend_latency);
+    job_next.push_back(0);
+    job_stride.push_back(int'(draw(random_flash) % 64) * 2 + 1);
+    job_base.push_back(int'(draw(random_flash) % 128));
+    job_order.push_back(backend_order);
+  endfunction
+
+  // id choice for the hub: spread over the allowed channels and dies
+  function automatic int pick_free_id();
+    int channel;
+    int die;
+    logic [8:0] id;
+    for (int tries = 0; tries < 24; tries++) begin
+      channel = below(random_core, CHANNELS);
+      die = below(random_core, DIES);
+      if (!hub_channels[channel] || !hub_dies[die]) continue;
+      for (int way = 0; way < ENTRIES_PER_DIE; way++) begin
+        id = {3'(channel), 3'(die), 3'(way)};
+        if (!hub_busy[id]) return int'(id);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [47:0] new_row();
+    row_sequence++;
+    return {16'(row_sequence), 32'(draw(random_test))};
+  endfunction
+
+  function automatic void push_request(int id, bit paired = 1'b0, logic [6:0] reserved = '0);
+    request_queue.push_back(request_word(9'(id), new_row(), reserved));
+    request_paired.push_back(paired);
+    hub_busy[id] = 1'b1;
+  endfunction
+
+  // a promote that is sure to match: its miss is well before fill_last
+  function automatic int pick_promote_id();
+    int start;
+    int id;
+    start = below(random_core, IDS);
+    for (int step = 0; step < IDS; step++) begin
+      id = (start + step) % IDS;
+      if (model.in_use[id] && model.beats[id] < 64) return id;
+    end
+    return -1;
+  endfunction
+
+  // core-side ports
+  always begin
+    @(negedge clk_core);
+    core_sample();
+    @(posedge clk_core);
+    core_cycle++;
+    #(SETTLE);
+    core_drive();
+  end
+
+  task automatic core_sample();
+    request_outcome_t outcome;
+    int slot;
+    bit resetting;
+    request_fire = 1'b0;
+    promote_fire = 1'b0;
+    fill_fire = 1'b0;
+    command_fire = 1'b0;
+    if (!monitor_on || finished) return;
+    resetting = !core_rst_n || !fl_rst_n || !hresetn;
+
+    if (scan_out !== 16'h0) bench_fail($sformatf("scan_out is %h in mission mode", scan_out));
+
+    // ports of a domain in reset
+    if (!core_rst_n && core_cycle - core_reset_cycle >= 4) begin
+      if (req_ready) bench_fail("req_ready high during core_rst_n");
+      if (promote_ready) bench_fail("promote_ready high during core_rst_n");
+      if (cmd_valid) bench_fail("cmd_valid high during core_rst_n");
+      if (fill_valid) bench_fail("fill_valid high during core_rst_n");
+    end
+    if (!fl_rst_n && core_cycle - fl_reset_cycle >= 5) begin
+      if (cmd_valid) bench_fail("cmd_valid high during fl_rst_n");
+    end
+
+    // a request and its own promote in one cycle
+    if (req_valid && req_ready && pair_pending && !promote_valid) begin
+      promote_valid = 1'b1;
+      promote_id = req_data[8:0];
+      promote_is_pair = 1'b1;
+    end
+
+    request_fire = req_valid && req_ready;
+    promote_fire = promote_valid && promote_ready;
+    fill_fire = fill_valid && fill_ready;
+    command_fire = cmd_valid && cmd_ready;
+
+    if (req_valid && !req_ready) request_block_run++;
+    else request_block_run = 0;
+
+    // valid and payload held until the transfer
+    if (core_cycle - last_reset_cycle > 8 && !resetting) begin
+      if (fill_held && (!fill_valid || fill_data != fill_held_data || fill_id != fill_held_id ||
+                        fill_offset != fill_held_offset || fill_last != fill_held_last))
+        bench_fail("fill beat changed or withdrawn before its transfer");
+      if (command_held && (!cmd_valid || cmd_data != command_held_data))
+        bench_fail("command changed or withdrawn before its transfer");
+    end
+    fill_held = fill_valid && !fill_ready;
+    fill_held_data = fill_data;
+    fill_held_id = fill_id;
+    fill_held_offset = fill_offset;
+    fill_held_last = fill_last;
+    command_held = cmd_valid && !cmd_ready;
+    command_held_data = cmd_data;
+
+    if (trace) begin
+      if (request_fire) $display("%0d request %0d row %h", core_cycle, req_data[8:0], req_data[56:9]);
+      if (promote_fire) $display("%0d promote %0d", core_cycle, promote_id);
+      if (command_fire) $display("%0d command %b id %0d slot %0d", core_cycle, cmd_data[63:62], cmd_data[8:0], cmd_data[61:59]);
+      if (fill_fire && (fill_last || model.beats[fill_id] == 0)) $display("%0d fill id %0d offset %0d last %0b", core_cycle, fill_id, fill_offset, fill_last);
+    end
+    if (request_fire) begin
+      outcome = model.on_request(core_cycle, req_data);
+      requests_accepted++;
+      if (outcome == REQUEST_ACCEPTED) begin
+        channel_accepted[req_data[8:6]]++;
+        last_request_cycle[req_data[8:0]] = core_cycle;
+      end
+    end
+    if (promote_fire) begin
+      void'(model.on_promote(core_cycle, promote_id));
+      last_promote_cycle = core_cycle;
+    end
+    if (command_fire) begin
+      commands_total++;
+      if (first_command_after_reset < 0) first_command_after_reset = core_cycle;
+      if (model.on_command(core_cycle, cmd_data, read_time_floor(), slot)) begin
+        data_outs_total++;
+        add_job(int'(cmd_data[8:0]), slot);
+      end
+      else if (cmd_data[63:62] == OP_ARRAY_READ) begin
+        array_reads_total++;
+        array_read_log.push_back(cmd_data[8:0]);
+        array_read_log_cycle.push_back(core_cycle);
+      end
+    end
+    if (fill_fire) begin
+      fill_beats_total++;
+      fill_log.push_back(fill_id);
+      fill_log_last.push_back(fill_last);
+      model.on_fill(core_cycle, fill_id, fill_offset, fill_data, fill_last);
+      if (fill_last) hub_busy[fill_id] = 1'b0;
+    end
+    if (model.error != "") bench_fail(model.error);
+  endtask
+
+  task automatic core_drive();
+    int id;
+    if (!monitor_on || finished) return;
+
+    if (request_fire) begin
+      void'(request_queue.pop_front());
+      void'(request_paired.pop_front());
+      req_valid = 1'b0;
+      pair_pending = 1'b0;
+    end
+    if (promote_fire) begin
+      if (!promote_is_pair) void'(promote_queue.pop_front());
+      promote_valid = 1'b0;
+      promote_is_pair = 1'b0;
+    end
+
+    // hub traffic
+    if (hub_auto && request_queue.size() == 0 && model.outstanding < hub_limit && chance(random_core, hub_rate)) begin
+      id = pick_free_id();
+      if (id >= 0) push_request(id, chance(random_core, hub_pair_rate), hub_reserved_bits ? 7'(draw(random_core)) : 7'd0);
+    end
+    if (hub_auto && promote_queue.size() == 0 && chance(random_core, hub_promote_rate)) begin
+      id = pick_promote_id();
+      if (id >= 0) promote_queue.push_back(9'(id));
+    end
+
+    if (core_port_block) begin
+      req_valid = 1'b0;
+      promote_valid = 1'b0;
+      pair_pending = 1'b0;
+      promote_is_pair = 1'b0;
+      fill_ready = 1'b0;
+      cmd_ready = 1'b0;
+      return;
+    end
+
+    if (!req_valid && request_queue.size() > 0 && !(request_paired[0] && promote_valid)) begin
+      req_valid = 1'b1;
+      req_data = request_queue[0];
+      pair_pending = request_paired[0];
+    end
+    if (!promote_valid && !pair_pending && promote_queue.size() > 0) begin
+      promote_valid = 1'b1;
+      promote_id = promote_queue[0];
+      promote_is_pair = 1'b0;
+    end
+
+    fill_ready = chance(random_core, fill_ready_percent);
+    cmd_ready = !flash_in_reset && chance(random_core, cmd_ready_percent);
+  endtask
+
+  // flash back end, fragment side
+  always begin
+    @(negedge clk_fl);
+    flash_sample();
+    @(posedge clk_fl);
+    #(SETTLE);
+    flash_drive();
+  end
+
+  task automatic flash_sample();
+    int index;
+    int offset;
+    fragment_fire = 1'b0;
+    if (!monitor_on || finished) return;
+    if (frag_valid && !frag_ready && core_rst_n && fl_rst_n) frag_ready_fell = 1'b1;
+    if ((!core_rst_n && $realtime - core_reset_time > 5.0) || (!fl_rst_n && $realtime - fl_reset_time > 5.0)) begin
+      if (frag_ready) bench_fail("frag_ready high while clk_fl or clk_core is in reset");
+    end
+    fragment_fire = frag_valid && frag_ready;
+    if (!fragment_fire) return;
+
+    // a fragment taken while a reset is low, or shortly before, may be written, lost or dropped
+    if (!core_rst_n || !fl_rst_n) model.high[COUNT_FRAGMENT_DROP]++;
+    recent_fragment_time.push_back($realtime);
+    while (recent_fragment_time.size() > 0 && recent_fragment_time[0] < $realtime - 20.0) void'(recent_fragment_time.pop_front());
+    if (trace && (presented_stray || frag_offset == 0 || frag_offset == 127 || !fl_rst_n || !core_rst_n || core_cycle - last_reset_cycle < 100))
+      $display("%0d fragment slot %0d offset %0d stray %0b serial %0d", core_cycle, frag_slot, frag_offset, presented_stray, presented_serial);
+    if (presented_stray) begin
+      // a transfer during a reset's synchronizer window may be lost, so only later ones are counted
+      if (core_rst_n && fl_rst_n) model.on_dropped_fragment();
+      return;
+    end
+    index = job_index(presented_serial);
+    if (index < 0) return;
+    offset = int'(frag_offset);
+    if (job_generation[index] == generation) model.on_fragment(core_cycle, job_id[index], offset);
+    else begin
+      last_old_fragment_time = $realtime;
+      last_old_fragment_cycle = core_cycle;
+      if (count_old_fragments && core_rst_n && fl_rst_n) begin
+        model.on_dropped_fragment();
+        old_fragments_counted++;
+      end
+    end
+    job_next[index]++;
+    if (job_next[index] >= BEATS) delete_job(index);
+  endtask
+
+  function automatic bit job_eligible(int index);
+    if (job_start[index] > $realtime) return 1'b0;
+    if ((job_id[index] == withhold_a || job_id[index] == withhold_b) && job_next[index] == BEATS - 1) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic flash_drive();
+    int choice;
+    int candidates [$];
+    if (!monitor_on || finished) return;
+    if (frag_valid && !fragment_fire) return;
+    frag_valid = 1'b0;
+    presented_stray = 1'b0;
+    presented_serial = -1;
+
+    // pages of commands issued before a reset stop at their deadline
+    for (int index = job_serial.size() - 1; index >= 0; index--) begin
+      if (job_generation[index] != generation && $realtime > old_job_deadline) delete_job(index);
+    end
+
+    if (stray_slot.size() > 0) begin
+      frag_valid = 1'b1;
+      frag_slot = 3'(stray_slot.pop_front());
+      frag_offset = 7'(stray_offset.pop_front());
+      frag_data = {8{32'hDEAD_0000 | 32'(frag_offset)}};
+      presented_stray = 1'b1;
+      return;
+    end
+
+    if (!chance(random_flash, fragment_percent)) return;
+    for (int index = 0; index < job_serial.size(); index++) begin
+      if (job_eligible(index)) begin
+        candidates.push_back(index);
+        if (backend_mode == 0) break;
+      end
+    end
+    if (candidates.size() == 0) return;
+    choice = candidates[below(random_flash, candidates.size())];
+    frag_valid = 1'b1;
+    frag_slot = 3'(job_slot[choice]);
+    frag_offset = 7'(job_offset(choice));
+    frag_data = beat_data(job_row[choice], frag_offset);
+    presented_serial = job_serial[choice];
+  endtask
+
+  // AHB-Lite manager
+  task automatic ahb_align();
+    @(posedge hclk);
+    #(SETTLE);
+  endtask
+
+  // starts on an aligned point and ends on one
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                              output int waits);
+    int stall;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    stall = 0;
+    forever begin
+      @(negedge hclk);
+      if (ahb_hreadyout === 1'b1) break;
+      stall++;
+      if (stall > 64) bench_fail($sformatf("AHB address phase to %h never accepted", address));
+    end
+    @(posedge hclk);
+    #(SETTLE);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write_data;
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      if (ahb_hreadyout === 1'b1) begin
+        read_data = ahb_hrdata;
+        error = ahb_hresp;
+        if (trace) $display("%0.2f ahb %s %h data %h resp %0b waits %0d stall %0d", $realtime, write ? "write" : "read", address,
+                            write ? write_data : read_data, error, waits, stall);
+        break;
+      end
+      waits++;
+      if (waits > 64) bench_fail($sformatf("AHB access to %h never completes", address));
+    end
+    @(posedge hclk);
+    #(SETTLE);
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    ahb_align();
+    ahb_transfer(1'b1, address, data, 3'd2, unused, error, waits);
+    if (error) bench_fail($sformatf("AHB write to %h gets ERROR", address));
+    if (waits != 0) bench_fail($sformatf("AHB write to %h takes %0d wait states", address, waits));
+    if (address == ADDRESS_READ_TIME) note_read_time(int'(data[15:0]));
+    if (address == ADDRESS_QUIET_TIME) quiet_time_set = int'(data[15:0]);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data, output bit error, output int waits);
+    ahb_align();
+    ahb_transfer(1'b0, address, '0, 3'd2, data, error, waits);
+  endtask
+
+  task automatic expect_setting(logic [11:0] address, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    ahb_read(address, data, error, waits);
+    if (error) bench_fail($sformatf("AHB read of %h gets ERROR", address));
+    if (waits != 0) bench_fail($sformatf("AHB read of setting %h takes %0d wait states", address, waits));
+    if ((data & mask) != (expected & mask))
+      bench_fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  task automatic read_counter(int index, output longint value);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    ahb_read(ADDRESS_COUNTERS + 12'(index * 4), data, error, waits);
+    if (error) bench_fail($sformatf("counter %s read gets ERROR", counter_name(index)));
+    if (waits > 16) bench_fail($sformatf("counter %s read takes %0d wait states", counter_name(index), waits));
+    value = longint'(data);
+  endtask
+
+  // every counter against the model, with the block quiet
+  task automatic check_counters();
+    longint value [COUNTERS];
+    string message;
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_counter(index, value[index]);
+      message = model.check_counter(index, value[index]);
+      if (message != "") bench_fail(message);
+    end
+    message = model.check_promote_total(value[COUNT_PROMOTE], value[COUNT_ERROR_PROMOTE]);
+    if (message != "") bench_fail(message);
+    $display("counters: requests %0d promotes %0d array reads %0d data-outs %0d fill beats %0d dropped %0d id busy %0d way %0d promote errors %0d",
+             value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8]);
+  endtask
+
+  // waiting
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  function automatic bit block_idle();
+    return request_queue.size() == 0 && promote_queue.size() == 0 && !req_valid && !promote_valid &&
+           model.outstanding == 0 && live_jobs() == 0;
+  endfunction
+
+  task automatic dump_state();
+    for (int id = 0; id < IDS; id++) begin
+      if (model.in_use[id])
+        $display("id %0d: state %s slot %0d waiter %0b fragments %0d beats %0d", id, model.state[id].name(),
+                 model.slot_of[id], model.promoted[id], $countones(model.fragment_sent[id]), model.beats[id]);
+    end
+    $display("jobs %0d, fill_valid %0b fill_ready %0b cmd_valid %0b frag_valid %0b frag_ready %0b req_valid %0b req_ready %0b",
+             job_serial.size(), fill_valid, fill_ready, cmd_valid, frag_valid, frag_ready, req_valid, req_ready);
+  endtask
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!block_idle()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        dump_state();
+        bench_fail($sformatf("block not idle after %0d cycles, %0d misses outstanding", limit, model.outstanding));
+      end
+    end
+    wait_cycles(24);
+  endtask
+
+  task automatic wait_until_accepted(int limit);
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0 || req_valid || promote_queue.size() > 0 || promote_valid) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail("requests or promotes not accepted in time");
+    end
+  endtask
+
+  task automatic wait_read(int id, int limit);
+    int waited;
+    waited = 0;
+    while (model.read_cycle[id] < 0 || !model.in_use[id]) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail($sformatf("no array read for id %0d", id));
+    end
+  endtask
+
+  task automatic wait_data_out(int id, int limit);
+    int waited;
+    waited = 0;
+    while (model.data_out_cycle[id] < 0 || !model.in_use[id]) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail($sformatf("no data-out for id %0d", id));
+    end
+  endtask
+
+  task automatic wait_page(int id, int limit);
+    int waited;
+    waited = 0;
+    while (!model.page_complete(id)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail($sformatf("page of id %0d not returned", id));
+    end
+  endtask
+
+  task automatic wait_filled(int id, int limit);
+    int waited;
+    waited = 0;
+    while (model.in_use[id] || request_queue.size() > 0 || req_valid) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail($sformatf("id %0d not filled", id));
+    end
+  endtask
+
+  task automatic set_enable(bit enable);
+    ahb_write(ADDRESS_CONTROL, {31'd0, enable});
+    wait_cycles(48);
+  endtask
+
+  function automatic int make_id(int channel, int die, int way);
+    return channel * 64 + die * 8 + way;
+  endfunction
+
+  // a miss that had a waiter early enough must start its fill before its page has arrived
+  task automatic expect_early_fill(int id);
+    if (model.first_beat_cycle[id] < 0) bench_fail($sformatf("waited-on id %0d has no fill beat", id));
+    if (model.first_beat_cycle[id] >= model.last_fragment_cycle[id])
+      bench_fail($sformatf("waited-on id %0d starts its fill at cycle %0d, after its page arrived at %0d",
+                           id, model.first_beat_cycle[id], model.last_fragment_cycle[id]));
+  endtask
+
+  // resets
+  // settings written while clk_core is still in reset travel with the first settings transfer
+  task automatic start_up(int read_time = 40, int quiet_time = 16);
+    wait_cycles(2);
+    ahb_align();
+    hresetn = 1'b1;
+    fl_rst_n = 1'b1;
+    flash_in_reset = 1'b0;
+    fl_release_cycle = core_cycle;
+    repeat (4) @(posedge hclk);
+    if (read_time > 0) begin
+      ahb_write(ADDRESS_READ_TIME, 32'(read_time));
+      ahb_write(ADDRESS_QUIET_TIME, 32'(quiet_time));
+    end
+    @(posedge clk_core);
+    #(SETTLE);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    last_reset_cycle = core_cycle;
+    read_time_floor_value = read_time_set;
+    read_time_change_cycle = -1000;
+    // a settings transfer that started before clk_core left reset may land the defaults first
+    wait_cycles(40 + (read_time_set > 512 ? read_time_set : 512) + 64 + 40);
+  endtask
+
+  task automatic program_timing(int read_time, int quiet_time);
+    ahb_write(ADDRESS_READ_TIME, 32'(read_time));
+    ahb_write(ADDRESS_QUIET_TIME, 32'(quiet_time));
+    wait_cycles(48);
+  endtask
+
+  // clk_core reset alone: the hub and the model start again, the back end keeps its pages
+  task automatic pulse_core_reset(int hclk_cycles, bit read_counter_during);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit reader_done;
+    @(posedge clk_core);
+    #(SETTLE + 0.2);
+    core_rst_n = 1'b0;
+    core_port_block = 1'b1;
+    req_valid = 1'b0;
+    promote_valid = 1'b0;
+    pair_pending = 1'b0;
+    promote_is_pair = 1'b0;
+    fill_ready = 1'b0;
+    cmd_ready = 1'b0;
+    core_reset_cycle = core_cycle;
+    core_reset_time = $realtime;
+    model.reset_all();
+    request_queue.delete();
+    request_paired.delete();
+    promote_queue.delete();
+    for (int id = 0; id < IDS; id++) hub_busy[id] = 1'b0;
+    generation++;
+    old_job_deadline = 1.0e12;
+    count_old_fragments = 1'b0;
+    reader_done = !read_counter_during;
+    wait_cycles(5);
+
+    // accesses waiting at the ports for the end of the reset
+    core_port_block = 1'b0;
+    push_request(make_id(3, 3, 3), 1'b0);
+    promote_queue.push_back(9'(make_id(6, 6, 6)));
+    if (read_counter_during) begin
+      fork
+        begin
+          ahb_read(ADDRESS_COUNTERS, data, error, waits);
+          if (!error) bench_fail("counter read during core_rst_n gets OKAY");
+          if (core_rst_n) bench_fail("counter read during core_rst_n does not end during the reset");
+          expect_setting(ADDRESS_READ_TIME, 32'hFFFF, 32'(read_time_set));
+          reader_done = 1'b1;
+        end
+      join_none
+    end
+    repeat (hclk_cycles) @(posedge hclk);
+    while (!reader_done) @(posedge hclk);
+    @(posedge clk_core);
+    #(SETTLE);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    last_reset_cycle = core_cycle;
+    first_command_after_reset = -1;
+    count_old_fragments = 1'b1;
+    old_job_deadline = $realtime + (read_time_set / 2) * core_period;
+
+    // the clk_core copy holds the defaults until the first settings transfer lands
+    read_time_floor_value = read_time_set < 512 ? read_time_set : 512;
+    read_time_change_cycle = core_cycle;
+
+    // a register access in the first hclk cycle after the reset
+    fork
+      begin
+        ahb_align();
+        ahb_transfer(1'b0, ADDRESS_READ_TIME, '0, 3'd2, data, error, waits);
+        if (error || data[15:0] != 16'(read_time_set))
+          defer_fail($sformatf("READ_TIME read just after core_rst_n returns %h with response %0b", data, error));
+      end
+    join_none
+  endtask
+
+  task automatic pulse_flash_reset(int core_cycles);
+    @(posedge clk_core);
+    #(SETTLE + 0.2);
+    fl_rst_n = 1'b0;
+    flash_in_reset = 1'b1;
+    cmd_ready = 1'b0;
+    fl_reset_cycle = core_cycle;
+    fl_reset_time = $realtime;
+    model.flash_reset(core_cycle);
+    model.high[COUNT_FRAGMENT_DROP] += recent_fragment_time.size();
+    generation++;
+    old_job_deadline = 1.0e12;
+    count_old_fragments = 1'b0;
+    wait_cycles(core_cycles);
+    @(posedge clk_core);
+    #(SETTLE);
+    fl_rst_n = 1'b1;
+    flash_in_reset = 1'b0;
+    fl_release_cycle = core_cycle;
+    last_reset_cycle = core_cycle;
+    first_command_after_reset = -1;
+    count_old_fragments = 1'b1;
+    old_job_deadline = $realtime + (read_time_set / 2) * core_period;
+  endtask
+
+  // restart hold: no command before the read time, and none before the fragment port is quiet
+  task automatic check_restart_hold(int release_cycle, int limit);
+    int waited;
+    waited = 0;
+    while (first_command_after_reset < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail("no command after the restart hold");
+    end
+    if (first_command_after_reset < release_cycle + read_time_set)
+      bench_fail($sformatf("command %0d cycles after the reset ends, read time %0d",
+                           first_command_after_reset - release_cycle, read_time_set));
+    if (last_old_fragment_cycle >= release_cycle && first_command_after_reset < last_old_fragment_cycle + quiet_time_set)
+      bench_fail($sformatf("command %0d cycles after the last fragment of the hold, quiet time %0d",
+                           first_command_after_reset - last_old_fragment_cycle, quiet_time_set));
+    if (first_command_after_reset > release_cycle + 32 + read_time_set + quiet_time_set + 48 &&
+        first_command_after_reset > last_old_fragment_cycle + quiet_time_set + 48)
+      bench_fail($sformatf("first command %0d cycles after the reset ends, beyond the programmed hold",
+                           first_command_after_reset - release_cycle));
+    $display("restart hold: first command %0d cycles after release", first_command_after_reset - release_cycle);
+  endtask
+
+  // tests
+  task automatic run_test();
+    case (test_name)
+      "workload":     test_workload();
+      "interleaved":  test_interleaved();
+      "promote":      test_promote();
+      "reset_core":   test_reset_core();
+      "reset_fl":     test_reset_fl();
+      "reset_ahb":    test_reset_ahb();
+      "backpressure": test_backpressure();
+      "errors":       test_errors();
+      "registers":    test_registers();
+      "same_die":     test_same_die();
+      "random":       test_random();
+      default:        bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic traffic(int limit, int promote_rate, int pair_rate);
+    hub_channels = 8'hFF;
+    hub_dies = 8'hFF;
+    hub_limit = limit;
+    hub_promote_rate = promote_rate;
+    hub_pair_rate = pair_rate;
+    hub_rate = 100;
+    hub_auto = 1'b1;
+  endtask
+
+  task automatic wait_log(int entries, int limit);
+    int waited;
+    waited = 0;
+    while (array_read_log.size() < entries) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail($sformatf("only %0d of %0d array reads", array_read_log.size(), entries));
+    end
+  endtask
+
+  task automatic clear_logs();
+    array_read_log.delete();
+    array_read_log_cycle.delete();
+    fill_log.delete();
+    fill_log_last.delete();
+  endtask
+
+  task automatic test_workload();
+    int commands_before;
+    int beats_before;
+    int window_start;
+    int burst_commands;
+    int cycles;
+    int beats;
+    real rate;
+    real gbps;
+    start_up();
+
+    // command burst: one miss at every die, released at once
+    set_enable(1'b0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int die = 0; die < DIES; die++) push_request(make_id(channel, die, 0));
+    end
+    wait_until_accepted(400);
+    clear_logs();
+    commands_before = commands_total;
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_log(CHANNELS * DIES, 600);
+    burst_commands = commands_total - commands_before;
+    cycles = array_read_log_cycle[CHANNELS * DIES - 1] - array_read_log_cycle[0] + 1;
+    rate = real'(burst_commands) / real'(cycles);
+    $display("FIGURE command_burst_per_cycle %0.3f", rate);
+    if (rate < 0.9) bench_fail($sformatf("command burst of %0d commands takes %0d cycles", burst_commands, cycles));
+
+    // sustained fill, pages returned back to back
+    traffic(40, 0, 0);
+    wait_cycles(700);
+    beats_before = fill_beats_total;
+    commands_before = commands_total;
+    window_start = core_cycle;
+    wait_cycles(2400);
+    cycles = core_cycle - window_start;
+    beats = fill_beats_total - beats_before;
+    gbps = real'(beats) * 32.0 / (real'(cycles) * core_period);
+    $display("workload: %0d fill beats and %0d commands in %0d cycles", beats, commands_total - commands_before, cycles);
+    $display("FIGURE fill_gbps %0.3f", gbps);
+    $display("FIGURE command_rate %0.4f", real'(commands_total - commands_before) / real'(cycles));
+    if (real'(beats) < 0.95 * real'(cycles)) bench_fail($sformatf("fill rate %0.3f beats per cycle", real'(beats) / real'(cycles)));
+    hub_auto = 1'b0;
+  endtask
+
+  task automatic test_interleaved();
+    int beats_before;
+    int window_start;
+    int cycles;
+    int beats;
+    real gbps;
+    start_up();
+    backend_mode = 1;
+    backend_order = 1;
+    traffic(24, 0, 0);
+    wait_cycles(600);
+    beats_before = fill_beats_total;
+    window_start = core_cycle;
+    wait_cycles(2000);
+    cycles = core_cycle - window_start;
+    beats = fill_beats_total - beats_before;
+    gbps = real'(beats) * 32.0 / (real'(cycles) * core_period);
+    $display("FIGURE interleaved_fill_gbps %0.3f", gbps);
+    hub_auto = 1'b0;
+    wait_idle(6000);
+    check_counters();
+  endtask
+
+  task automatic test_promote();
+    int id;
+    int promote_cycle;
+    int latest;
+    int other_beats;
+    int extra;
+    int sweep_ids [$];
+    int done;
+    int first_seen [CHANNELS];
+    logic [8:0] waited_first [$];
+    logic [8:0] logged;
+    int y1;
+    int y2;
+    int y3;
+    int y4;
+    start_up();
+
+    // a promote to an idle die reaches the command port within 8 cycles
+    for (int trial = 0; trial < 3; trial++) begin
+      id = make_id(trial * 3, trial + 1, trial);
+      push_request(id);
+      wait_until_accepted(50);
+      wait_cycles(4 + trial);
+      promote_queue.push_back(9'(id));
+      wait_until_accepted(50);
+      promote_cycle = last_promote_cycle;
+      wait_read(id, 200);
+      if (model.read_cycle[id] > promote_cycle + 8)
+        bench_fail($sformatf("array read of id %0d comes %0d cycles after its promote", id, model.read_cycle[id] - promote_cycle));
+      wait_idle(2000);
+    end
+
+    // same-cycle and next-cycle promotes at one die, and waited-on entries first on the command port
+    set_enable(1'b0);
+    y1 = make_id(2, 3, 0);
+    y2 = make_id(2, 3, 1);
+    y3 = make_id(2, 3, 2);
+    y4 = make_id(2, 3, 3);
+    push_request(y1);
+    push_request(y2, 1'b1);
+    push_request(y3);
+    wait_until_accepted(50);
+    promote_queue.push_back(9'(y3));
+    push_request(y4);
+    foreach (first_seen[channel]) first_seen[channel] = -1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel == 2 || channel == 3 || channel == 6 || channel == 7) continue;
+      for (int die = 0; die < 2; die++) push_request(make_id(channel, die, 0));
+    end
+    wait_until_accepted(100);
+    promote_queue.push_back(9'(make_id(0, 1, 0)));
+    promote_queue.push_back(9'(make_id(4, 1, 0)));
+    wait_until_accepted(50);
+    waited_first = '{9'(y2), 9'(make_id(0, 1, 0)), 9'(make_id(4, 1, 0))};
+    clear_logs();
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_log(8, 400);
+    for (int index = 0; index < 3; index++) begin
+      logged = array_read_log[index];
+      if (!(logged == waited_first[0] || logged == waited_first[1] || logged == waited_first[2]))
+        bench_fail($sformatf("array read %0d after enable is id %0d, a waited-on entry was due", index, logged));
+    end
+    for (int index = 0; index < array_read_log.size(); index++) begin
+      logged = array_read_log[index];
+      if (first_seen[logged[8:6]] < 0) first_seen[logged[8:6]] = int'(logged);
+    end
+    if (first_seen[1] != make_id(1, 0, 0) || first_seen[5] != make_id(5, 0, 0))
+      bench_fail("oldest entry of a channel without waiters is not granted first");
+    wait_idle(6000);
+    if (!(model.read_cycle[y2] >= 0 && model.read_cycle[y2] < model.read_cycle[y3] &&
+          model.read_cycle[y3] < model.read_cycle[y1] && model.read_cycle[y1] < model.read_cycle[y4]))
+      bench_fail($sformatf("die order %0d %0d %0d %0d, expected the same-cycle promote, the next-cycle promote, then age",
+                           model.read_cycle[y2], model.read_cycle[y3], model.read_cycle[y1], model.read_cycle[y4]));
+
+    // promotes while reading, around the data-out issue, in transfer and during the drain
+    backend_mode = 1;
+    for (int step = 0; step < 9; step++) sweep_ids.push_back(make_id(step % 8, 2 + step / 8, 1));
+    foreach (sweep_ids[index]) push_request(sweep_ids[index]);
+    done = 0;
+    for (int index = 0; index < 9; index++) begin
+      fork
+        automatic int slot_index = index;
+        begin
+          automatic int target = sweep_ids[slot_index];
+          wait_read(target, 400);
+          if (slot_index < 7) begin
+            while (core_cycle < model.read_cycle[target] + read_time_set + slot_index - 3) wait_cycles(1);
+            promote_queue.push_back(9'(target));
+          end
+          else if (slot_index == 7) begin
+            wait_cycles(10);
+            promote_queue.push_back(9'(target));
+          end
+          else begin
+            wait_data_out(target, 2000);
+            wait_cycles(15);
+            promote_queue.push_back(9'(target));
+            wait_cycles(25);
+            promote_queue.push_back(9'(target));
+          end
+          done++;
+        end
+      join_none
+    end
+    while (done < 9) wait_cycles(1);
+    wait_idle(6000);
+    foreach (sweep_ids[index]) expect_early_fill(sweep_ids[index]);
+
+    // a promote with no free slot, and a promote after the page has arrived but before fill_last
+    backend_mode = 0;
+    fill_ready_percent = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) push_request(make_id(channel, 5, 2));
+    for (int channel = 0; channel < CHANNELS; channel++) wait_page(make_id(channel, 5, 2), 3000);
+    wait_cycles(30);
+    extra = make_id(0, 6, 2);
+    push_request(extra);
+    wait_read(extra, 200);
+    wait_cycles(read_time_set + 20);
+    latest = make_id(0, 5, 2);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (model.data_out_cycle[make_id(channel, 5, 2)] > model.data_out_cycle[latest]) latest = make_id(channel, 5, 2);
+    end
+    promote_queue.push_back(9'(extra));
+    promote_queue.push_back(9'(latest));
+    wait_until_accepted(20);
+    wait_cycles(20);
+    clear_logs();
+    fill_ready_percent = 100;
+    wait_filled(latest, 2000);
+    other_beats = 0;
+    foreach (fill_log[index]) begin
+      if (fill_log[index] != latest[8:0]) other_beats++;
+    end
+    if (other_beats > 12)
+      bench_fail($sformatf("%0d beats of slots without a waiter go ahead of the promoted full slot", other_beats));
+    wait_idle(4000);
+    expect_early_fill(extra);
+
+    // a promote before its request matches nothing
+    id = make_id(5, 5, 5);
+    promote_queue.push_back(9'(id));
+    wait_until_accepted(20);
+    wait_cycles(3);
+    push_request(id);
+    wait_idle(2000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_core();
+    int waited;
+    start_up(60, 16);
+    backend_mode = 1;
+    traffic(24, 3, 10);
+    wait_cycles(900);
+    hub_auto = 1'b0;
+    pulse_core_reset(16, 1'b1);
+    check_restart_hold(core_release_cycle, 2000);
+
+    // the programmed read time is in use after the reset
+    waited = 0;
+    while (model.gap_count == 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000) bench_fail("no data-out after core_rst_n");
+    end
+    if (model.last_gap > read_time_set + 24)
+      bench_fail($sformatf("first data-out after core_rst_n comes %0d cycles after its array read, read time %0d",
+                           model.last_gap, read_time_set));
+    traffic(24, 3, 10);
+    wait_cycles(800);
+    hub_auto = 1'b0;
+    wait_idle(6000);
+    $display("old fragments after the reset: %0d", old_fragments_counted);
+    check_counters();
+  endtask
+
+  task automatic test_reset_fl();
+    start_up();
+    backend_mode = 1;
+    backend_order = 0;
+    fragment_percent = 60;
+    traffic(24, 4, 10);
+    wait_cycles(900);
+    backend_mode = 0;
+    fragment_percent = 100;
+    pulse_flash_reset(20);
+    check_restart_hold(fl_release_cycle, 2000);
+    wait_cycles(600);
+    hub_auto = 1'b0;
+    wait_idle(8000);
+    $display("old fragments after the reset: %0d", old_fragments_counted);
+    check_counters();
+  endtask
+
+  task automatic test_reset_ahb();
+    int beats_before;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    longint requests;
+    start_up();
+    traffic(24, 3, 0);
+    wait_cycles(800);
+    beats_before = fill_beats_total;
+    ahb_align();
+    hresetn = 1'b0;
+    repeat (10) @(posedge hclk);
+    #(SETTLE);
+    hresetn = 1'b1;
+    last_reset_cycle = core_cycle;
+    note_read_time(512);
+
+    // an access in the first cycle after the reset
+    ahb_transfer(1'b0, ADDRESS_READ_TIME, '0, 3'd2, data, error, waits);
+    if (error || data[15:0] != 16'h0200)
+      defer_fail($sformatf("READ_TIME read in the first hclk cycle after hresetn returns %h with response %0b, expected 200", data, error));
+    expect_setting(ADDRESS_CONTROL, 32'h1, 32'h1);
+    expect_setting(ADDRESS_QUIET_TIME, 32'hFFFF, 32'h40);
+    if (fill_beats_total == beats_before) bench_fail("traffic stops at hresetn");
+    read_counter(COUNT_REQUEST, requests);
+    if (requests == 0 || requests > model.low[COUNT_REQUEST]) bench_fail($sformatf("REQUESTS reads %0d after hresetn", requests));
+    program_timing(40, 16);
+    wait_cycles(400);
+    hub_auto = 1'b0;
+    wait_idle(6000);
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    start_up();
+    backend_mode = 1;
+    backend_order = 1;
+    fragment_percent = 70;
+    fill_ready_percent = 35;
+    cmd_ready_percent = 50;
+    traffic(24, 2, 5);
+    wait_cycles(1200);
+
+    // fragments and drain meeting on one bank pair
+    backend_mode = 0;
+    backend_order = 2;
+    fragment_percent = 100;
+    fill_ready_percent = 100;
+    cmd_ready_percent = 100;
+    wait_cycles(1200);
+    backend_mode = 1;
+    fill_ready_percent = 60;
+    cmd_ready_percent = 80;
+    wait_cycles(1000);
+    hub_auto = 1'b0;
+    fill_ready_percent = 100;
+    wait_idle(8000);
+    if (!frag_ready_fell) $display("note: frag_ready did not fall in this run");
+    check_counters();
+  endtask
+
+  task automatic test_errors();
+    int id;
+    int other;
+    start_up();
+
+    // id in the request path, queued, and owner of a slot
+    id = make_id(1, 2, 3);
+    push_request(id);
+    request_queue.push_back(request_word(9'(id), new_row(), 7'd0));
+    request_paired.push_back(1'b0);
+    wait_idle(2000);
+    set_enable(1'b0);
+    push_request(id);
+    wait_until_accepted(50);
+    wait_cycles(10);
+    request_queue.push_back(request_word(9'(id), new_row(), 7'd0));
+    request_paired.push_back(1'b0);
+    wait_until_accepted(50);
+    set_enable(1'b1);
+    wait_idle(2000);
+    fill_ready_percent = 0;
+    push_request(id);
+    wait_page(id, 2000);
+    wait_cycles(20);
+    request_queue.push_back(request_word(9'(id), new_row(), 7'd0));
+    request_paired.push_back(1'b0);
+    wait_until_accepted(50);
+    fill_ready_percent = 100;
+    wait_idle(2000);
+
+    // unused way bits
+    if (ENTRIES_PER_DIE < 8) begin
+      request_queue.push_back(request_word(9'(make_id(4, 4, ENTRIES_PER_DIE)), new_row(), 7'd0));
+      request_paired.push_back(1'b0);
+      request_queue.push_back(request_word(9'(make_id(4, 5, 7)), new_row(), 7'd0));
+      request_paired.push_back(1'b0);
+      wait_idle(500);
+    end
+    else $display("note: no unused way bits with %0d entries per die", ENTRIES_PER_DIE);
+
+    // reserved request bits are ignored
+    push_request(make_id(6, 1, 1), 1'b0, 7'h7F);
+    wait_idle(2000);
+
+    // promotes that match nothing: never requested, after fill_last, before the request
+    promote_queue.push_back(9'(make_id(7, 7, 7)));
+    promote_queue.push_back(9'(id));
+    wait_until_accepted(50);
+    other = make_id(3, 6, 2);
+    promote_queue.push_back(9'(other));
+    wait_until_accepted(50);
+    wait_cycles(2);
+    push_request(other);
+    wait_idle(2000);
+
+    // fragments for slots that are not filling
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      stray_slot.push_back(slot);
+      stray_offset.push_back(below(random_test, BEATS));
+    end
+    wait_cycles(40);
+    fragment_percent = 10;
+    other = make_id(2, 2, 2);
+    push_request(other);
+    wait_data_out(other, 500);
+    wait_cycles(10);
+    stray_slot.push_back((model.slot_of[other] + 4) % SLOTS);
+    stray_offset.push_back(5);
+    wait_idle(4000);
+    fragment_percent = 100;
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    longint value;
+    int reads_before;
+    int id;
+    start_up(0, 0);
+
+    // reset values
+    expect_setting(ADDRESS_CONTROL, 32'h1, 32'h1);
+    expect_setting(ADDRESS_READ_TIME, 32'hFFFF, 32'h200);
+    expect_setting(ADDRESS_QUIET_TIME, 32'hFFFF, 32'h40);
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_counter(index, value);
+      if (value != 0) bench_fail($sformatf("%s reads %0d after reset", counter_name(index), value));
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    ahb_write(12'h00C, 32'hFFFF_FFFF);
+    ahb_write(12'hFFC, 32'hFFFF_FFFF);
+    for (int index = 0; index < 5; index++) begin
+      logic [11:0] address;
+      address = index == 0 ? 12'h00C : index == 1 ? 12'h034 : index == 2 ? 12'h100 : index == 3 ? 12'h800 : 12'hFFC;
+      ahb_read(address, data, error, waits);
+      if (error || data != 0) bench_fail($sformatf("unmapped address %h reads %h, response %0b", address, data, error));
+    end
+    expect_setting(ADDRESS_CONTROL, 32'h1, 32'h1);
+    expect_setting(ADDRESS_READ_TIME, 32'hFFFF, 32'h200);
+
+    // read and write, whatever the transfer size
+    ahb_write(ADDRESS_READ_TIME, 32'h1234_ABCD);
+    expect_setting(ADDRESS_READ_TIME, 32'hFFFF, 32'hABCD);
+    ahb_write(ADDRESS_QUIET_TIME, 32'h0000_5A5A);
+    expect_setting(ADDRESS_QUIET_TIME, 32'hFFFF, 32'h5A5A);
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    expect_setting(ADDRESS_CONTROL, 32'h1, 32'h0);
+    ahb_align();
+    ahb_transfer(1'b1, ADDRESS_READ_TIME, 32'h0000_0064, 3'd0, data, error, waits);
+    note_read_time(100);
+    expect_setting(ADDRESS_READ_TIME, 32'hFFFF, 32'h64);
+
+    // an idle transfer and an unselected one write nothing
+    ahb_align();
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDRESS_QUIET_TIME;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b1;
+    @(posedge hclk);
+    #(SETTLE);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_hwdata = 32'h0000_1111;
+    @(posedge hclk);
+    #(SETTLE);
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h0000_2222;
+    @(posedge hclk);
+    #(SETTLE);
+    expect_setting(ADDRESS_QUIET_TIME, 32'hFFFF, 32'h5A5A);
+    ahb_write(ADDRESS_QUIET_TIME, 32'd16);
+    wait_cycles(48);
+
+    // with ENABLE low nothing is granted
+    reads_before = array_reads_total;
+    for (int die = 0; die < 4; die++) push_request(make_id(die, die, 0));
+    wait_until_accepted(100);
+    wait_cycles(200);
+    if (array_reads_total != reads_before) bench_fail("array read issued with ENABLE low");
+    read_counter(COUNT_REQUEST, value);
+    if (value != 4) bench_fail($sformatf("REQUESTS reads %0d with four requests queued", value));
+    read_counter(COUNT_ARRAY_READ, value);
+    if (value != 0) bench_fail($sformatf("ARRAY_READS reads %0d with ENABLE low", value));
+    set_enable(1'b1);
+    wait_idle(2000);
+
+    // the read time in use follows the register
+    id = make_id(7, 1, 1);
+    push_request(id);
+    wait_idle(2000);
+    if (model.last_gap > 100 + 16) bench_fail($sformatf("data-out %0d cycles after its array read, read time 100", model.last_gap));
+    ahb_write(ADDRESS_READ_TIME, 32'd1);
+    wait_cycles(48);
+    push_request(make_id(7, 2, 1));
+    wait_idle(2000);
+    if (model.last_gap > 1 + 16) bench_fail($sformatf("data-out %0d cycles after its array read, read time 1", model.last_gap));
+    program_timing(40, 16);
+
+    // counters against the model after mixed traffic
+    traffic(12, 5, 10);
+    wait_cycles(700);
+    hub_auto = 1'b0;
+    wait_idle(4000);
+    promote_queue.push_back(9'(make_id(0, 0, 7)));
+    wait_idle(200);
+    check_counters();
+  endtask
+
+  task automatic test_same_die();
+    int a;
+    int b0;
+    int b1;
+    int base;
+    int accepted;
+    int waited;
+    int oldest;
+    int die_sequence [$];
+    logic [8:0] channel_reads [$];
+    start_up();
+
+    // back-to-back misses at one die, ids reused at once
+    hub_channels = 8'h08;
+    hub_dies = 8'h10;
+    hub_limit = 8;
+    hub_promote_rate = 0;
+    hub_pair_rate = 0;
+    hub_auto = 1'b1;
+    while (fill_beats_total < 6 * BEATS) wait_cycles(10);
+    hub_auto = 1'b0;
+    wait_idle(3000);
+
+    // request bursts into one queue memory under command load
+    set_enable(1'b0);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int die = 0; die < DIES; die++) push_request(make_id(channel, die, 0));
+    end
+    wait_until_accepted(200);
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int die = 0; die < DIES; die++) push_request(make_id(channel, die, 1));
+    end
+    wait_until_accepted(400);
+    while (array_reads_total < 48) wait_cycles(1);
+    check_counters_partial();
+    pulse_core_reset(10, 1'b0);
+    check_restart_hold(core_release_cycle, 2000);
+    program_timing(40, 16);
+
+    // age guard: one entry held live while the channel's counter runs ahead
+    a = make_id(0, 0, 0);
+    b0 = make_id(0, 1, 0);
+    b1 = make_id(0, 1, 1);
+    withhold_a = a;
+    withhold_b = b0;
+    push_request(a);
+    push_request(b0);
+    wait_data_out(a, 500);
+    wait_data_out(b0, 500);
+    push_request(b1);
+    wait_until_accepted(50);
+    base = channel_accepted[0] - 2;
+    hub_channels = 8'h01;
+    hub_dies = 8'hFC;
+    hub_limit = 30;
+    hub_auto = 1'b1;
+    while (channel_accepted[0] - base < 100) wait_cycles(10);
+    hub_auto = 1'b0;
+    wait_until_accepted(100);
+    set_enable(1'b0);
+    withhold_b = -1;
+    wait_filled(b0, 3000);
+    waited = 0;
+    for (int id = 0; id < 64; id++) begin
+      while (model.in_use[id] && id != a && model.state[id] != MISS_QUEUED && !model.page_complete(id)) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 4000) bench_fail("dies of channel 0 do not go idle");
+      end
+    end
+
+    // new entries, dies in a scrambled order, until the guard holds req_ready low
+    die_sequence = '{5, 2, 7, 3, 1, 6, 4, 0};
+    for (int way = 0; way < ENTRIES_PER_DIE; way++) begin
+      foreach (die_sequence[index]) begin
+        if (!hub_busy[make_id(0, die_sequence[index], way)]) push_request(make_id(0, die_sequence[index], way));
+      end
+    end
+    waited = 0;
+    while (request_block_run < 100) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 3000) bench_fail("req_ready does not fall at the age guard");
+    end
+    accepted = channel_accepted[0] - base;
+    $display("age guard: req_ready low after %0d requests behind the oldest live entry", accepted);
+    if (accepted < 122 || accepted > 127)
+      bench_fail($sformatf("req_ready falls after %0d requests behind the oldest live entry", accepted));
+
+    // order across dies at the edge of the stamp range
+    oldest = -1;
+    for (int id = 8; id < 64; id++) begin
+      if (model.in_use[id] && model.state[id] == MISS_QUEUED && (oldest < 0 || model.accept_order[id] < model.accept_order[oldest])) oldest = id;
+    end
+    clear_logs();
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_log(7, 400);
+    for (int index = 0; index < 7; index++) channel_reads.push_back(array_read_log[index]);
+    if (channel_reads[0] != 9'(oldest))
+      bench_fail($sformatf("first grant after the guard is id %0d, not the oldest id %0d", channel_reads[0], oldest));
+    for (int index = 1; index < 7; index++) begin
+      if (model.accept_order[channel_reads[index]] < model.accept_order[channel_reads[index - 1]])
+        bench_fail($sformatf("grant order across dies broken at the age guard: id %0d after id %0d", channel_reads[index], channel_reads[index - 1]));
+    end
+    withhold_a = -1;
+    wait_filled(a, 2000);
+    wait_cycles(600);
+    check_counters_partial();
+  endtask
+
+  // counters while the block is busy: only the ones that cannot move
+  task automatic check_counters_partial();
+    longint value;
+    read_counter(COUNT_REQUEST, value);
+    if (value != model.low[COUNT_REQUEST]) bench_fail($sformatf("REQUESTS reads %0d, expected %0d", value, model.low[COUNT_REQUEST]));
+    read_counter(COUNT_ERROR_ID_BUSY, value);
+    if (value != model.low[COUNT_ERROR_ID_BUSY]) bench_fail($sformatf("ERROR_ID_BUSY reads %0d", value));
+  endtask
+
+  task automatic test_random();
+    start_up(20 + below(random_test, 60), 8 + below(random_test, 24));
+    for (int phase = 0; phase < 6; phase++) begin
+      backend_mode = below(random_test, 2);
+      backend_order = below(random_test, 3);
+      fragment_percent = 30 + below(random_test, 71);
+      fill_ready_percent = below(random_test, 2) == 0 ? 100 : 20 + below(random_test, 80);
+      cmd_ready_percent = below(random_test, 2) == 0 ? 100 : 30 + below(random_test, 70);
+      hub_channels = 8'(draw(random_test)) | 8'(1 << below(random_test, 8));
+      hub_dies = 8'(draw(random_test)) | 8'(1 << below(random_test, 8));
+      hub_limit = 4 + below(random_test, 28);
+      hub_promote_rate = below(random_test, 8);
+      hub_pair_rate = below(random_test, 20);
+      hub_reserved_bits = below(random_test, 2);
+      hub_rate = 20 + below(random_test, 81);
+      hub_auto = 1'b1;
+      if (below(random_test, 3) == 0) begin
+        set_enable(1'b0);
+        wait_cycles(100);
+        set_enable(1'b1);
+      end
+      wait_cycles(500 + below(random_test, 300));
+    end
+    hub_auto = 1'b0;
+    fill_ready_percent = 100;
+    cmd_ready_percent = 100;
+    wait_idle(8000);
+    check_counters();
+  endtask
+
+  // watchdog
+  always @(posedge clk_core) begin
+    if (core_cycle > RUN_LIMIT_CYCLES && !finished) bench_fail("watchdog: run exceeds its cycle limit");
+  end
+
+  initial begin
+    model = new();
+    for (int id = 0; id < IDS; id++) begin
+      hub_busy[id] = 1'b0;
+      last_request_cycle[id] = -1;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) channel_accepted[channel] = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_core = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed * 7919 + 1);
+    random_flash = 64'hC2B2_AE3D_27D4_EB4F ^ 64'(seed * 104729 + 3);
+    random_test = 64'h1656_67B1_9E37_79F9 ^ 64'(seed * 1299709 + 5);
+    $display("test %s seed %0d period %0.4f ns entries per die %0d", test_name, seed, core_period, ENTRIES_PER_DIE);
+    wait_cycles(10);
+    monitor_on = 1'b1;
+    run_test();
+    bench_pass();
+  end
+
+endmodule
