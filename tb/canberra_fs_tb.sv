@@ -1597,17 +1597,21 @@ module canberra_fs_tb;
     while (channel_accepted[0] - base < 100) wait_cycles(10);
     hub_auto = 1'b0;
     wait_until_accepted(100);
+
+    // Drain the channel down to a, b0 and b1 before grants stop. With 4 ways
+    // per die the misses left queued would otherwise hold the ways that the
+    // counter needs to reach the guard.
+    waited = 0;
+    for (int id = 0; id < 64; id++) begin
+      while (model.in_use[id] && id != a && id != b0 && id != b1) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 12000) bench_fail("channel 0 does not drain to its held misses");
+      end
+    end
     set_enable(1'b0);
     withhold_b = -1;
     wait_filled(b0, 3000);
-    waited = 0;
-    for (int id = 0; id < 64; id++) begin
-      while (model.in_use[id] && id != a && model.state[id] != MISS_QUEUED && !model.page_complete(id)) begin
-        wait_cycles(1);
-        waited++;
-        if (waited > 4000) bench_fail("dies of channel 0 do not go idle");
-      end
-    end
 
     // new entries, dies in a scrambled order, until the guard holds req_ready low
     die_sequence = '{5, 2, 7, 3, 1, 6, 4, 0};
