@@ -55,7 +55,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -98,7 +98,7 @@
       "+test=registers",
       "+test=same_die",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=test_modes"
     ]
   },
   "spec": "doc/specification.rst",
@@ -112,9 +112,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/capture.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {
