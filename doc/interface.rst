@@ -272,7 +272,8 @@ once if its miss has a waiter. Slots with a waiter are served first. Beats
 of one slot may leave in any offset order. Every beat of a page is sent
 exactly once, with ``fill_id`` set to the miss id and ``fill_offset`` to its
 offset, and the 128th beat sent for the id carries ``fill_last``. The slot is
-free again after that beat has transferred.
+free again after that beat has transferred, and a request may reuse the id in
+the next cycle.
 
 A promote with an id sets the waiter of the matching miss, wherever it is:
 in the request path, in the queue, or as the owner of a slot. It has no other
@@ -371,7 +372,7 @@ Resets
    * - ``core_rst_n``
      - every miss, die, slot, counter and clk_core copy of the settings returns to its default, and the fragment FIFO is emptied on both sides; ``req_ready``, ``promote_ready``, ``cmd_valid`` and ``fill_valid`` are low during the reset; after it, the restart hold applies
    * - ``fl_rst_n``
-     - the fragment FIFO is emptied on both sides, the channel buffers and the command register are flushed and ``cmd_valid`` falls; every die that is not IDLE returns to IDLE, and its entry, still valid, is picked again; every slot keeps its owner, its arrived beats and its record of sent beats, so a page is read again into the same slot and no beat is sent twice; after the reset, the restart hold applies
+     - the fragment FIFO is emptied on both sides, the channel buffers and the command register are flushed and ``cmd_valid`` falls; every die that is not IDLE returns to IDLE, and its entry, still valid, is picked again; every slot keeps its owner, its arrived beats and its record of sent beats, so a page is read again into the same slot and no beat is sent twice; an entry that owns such a slot is granted before every other entry of its die; the re-read completes when its own 128 fragments have arrived, and the beat with ``fill_last`` leaves only after that; after the reset, the restart hold applies
    * - ``hresetn``
      - the registers return to their defaults, which reach clk_core by the next settings transfer; traffic goes on
 

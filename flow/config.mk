@@ -1,0 +1,72 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = canberra_fs
+export DESIGN_NICKNAME  = canberra_fs
+
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export HOOK_DIR         = $(PROJECT_DIR)/flow
+
+# sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES   ?= $(PROJECT_DIR)/rtl/fs_pkg.sv \
+                          $(filter-out %/fs_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export PROJECT_SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE         = $(PROJECT_SDC_FILE)
+
+# memories
+export MACRO_NAMES      = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+export MACRO_LIBS       = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS  = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# corners: synthesis maps at the slow corner, repair sees both
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# the first threshold gives the flops and the clock buffers
+export ASAP7_USE_VT     = LVT RVT SLVT
+
+# synthesis
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan, sized for 54% of the core from the first synthesis
+export CORE_WIDTH      ?= 321.30
+export CORE_HEIGHT     ?= 160.65
+export CORE_OFFSET      = 2.16
+export DIE_AREA         = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_OFFSET)" | bc) \
+                          $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_OFFSET)" | bc)
+export CORE_AREA        = $(CORE_OFFSET) $(CORE_OFFSET) \
+                          $(shell echo "$(CORE_WIDTH) + $(CORE_OFFSET)" | bc) \
+                          $(shell echo "$(CORE_HEIGHT) + $(CORE_OFFSET)" | bc)
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
+export IO_CONSTRAINTS   = $(HOOK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(HOOK_DIR)/post_floorplan.tcl
+export PDN_TCL          = $(HOOK_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(HOOK_DIR)/parasitics.tcl
+
+# routing layers: signals up to M7, supply on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY    = 0.60
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/post_global_place.tcl
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL      = $(HOOK_DIR)/pre_cts.tcl
+export POST_CTS_TCL     = $(HOOK_DIR)/post_cts.tcl
+
+# run control: fixed thread count, so repeated runs agree
+export NUM_CORES        = 8
+export SKIP_REPORT_METRICS = 1

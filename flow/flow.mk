@@ -1,0 +1,49 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/canberra_fs/base
+
+# DFFHQx4 has no scan twin; the platform sets its own list, so this one goes
+# on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan place cts route final gds
+.PHONY: place-timing cts-timing place-image
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+gds: final
+	$(ORFS) gds
+
+place-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_timing
+
+cts-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_timing
+
+place-image:
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_BOXES=$(FLOW_WORK)/place_boxes.txt \
+	  openroad -exit -no_init -no_splash flow/layout_dump.tcl
+	LAYOUT_BOXES=$(FLOW_WORK)/place_boxes.txt LAYOUT_PNG=$(FLOW_WORK)/place.png \
+	  klayout -zz -r flow/layout_image.py
