@@ -25,3 +25,9 @@ model:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# hand-off views from the routed database
+FLOW_RESULTS_DIR := build/flow/results/asap7/canberra_fs/base
+views: gds
+	VIEW_CORNER=slow FLOW_RESULTS=$(FLOW_RESULTS_DIR) openroad -exit -no_init scripts/write_views.tcl
+	VIEW_CORNER=fast FLOW_RESULTS=$(FLOW_RESULTS_DIR) openroad -exit -no_init scripts/write_views.tcl

@@ -483,5 +483,11 @@ With ``scan_mode`` high, ``scan_en`` high shifts the 16 chains on
 the clock controller of the domain that ``scan_domain`` selects give exactly
 two clock pulses at the functional period. The other fast domain and the
 scan_clk domain receive no pulse, so no crossing is captured at speed. The
-tester holds ``scan_domain`` for the whole pattern. In mission mode
+tester holds ``scan_domain`` for the whole pattern. In shift, every register is clocked by scan_clk alone, so no output changes
+between scan_clk edges while the mode and reset inputs are held. Each capture
+pulse is a rising edge of its domain's clock, so a handshake held at that
+domain's ports transfers once per pulse, and when ``scan_mode`` returns low
+without a reset the block goes on from the state that the pulses left. With
+``scan_mode`` high the reset inputs bypass their synchronizers and act
+directly, and the register bus runs on ``scan_clk``. In mission mode
 (``scan_mode`` low) the test inputs have no effect.

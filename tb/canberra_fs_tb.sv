@@ -9,7 +9,6 @@ module canberra_fs_tb;
   localparam logic [11:0] ADDRESS_READ_TIME = 12'h004;
   localparam logic [11:0] ADDRESS_QUIET_TIME = 12'h008;
   localparam logic [11:0] ADDRESS_COUNTERS = 12'h010;
-  localparam int RUN_LIMIT_CYCLES = 40000;
   localparam real SETTLE = 0.05;
 
   // clocks and resets
@@ -117,6 +116,14 @@ module canberra_fs_tb;
   logic [63:0] random_core = 64'h1;
   logic [63:0] random_flash = 64'h2;
   logic [63:0] random_test = 64'h3;
+  logic [63:0] random_scan = 64'h4;
+
+  function automatic void seed_streams(int value);
+    random_core = 64'h9E37_79B9_7F4A_7C15 ^ 64'(value * 7919 + 1);
+    random_flash = 64'hC2B2_AE3D_27D4_EB4F ^ 64'(value * 104729 + 3);
+    random_test = 64'h1656_67B1_9E37_79F9 ^ 64'(value * 1299709 + 5);
+    random_scan = 64'h2545_F491_4F6C_DD1D ^ 64'(value * 15485863 + 7);
+  endfunction
 
   function automatic int unsigned draw(inout logic [63:0] state);
     state ^= state << 13;
@@ -137,6 +144,7 @@ module canberra_fs_tb;
 
   // run control
   int  core_cycle = 0;
+  int  run_limit = 40000;
   bit  monitor_on = 1'b0;
   bit  trace = 1'b0;
   bit  finished = 1'b0;
@@ -191,6 +199,23 @@ module canberra_fs_tb;
     forever begin
       #1.25;
       hclk = ~hclk;
+    end
+  end
+
+  // scan_clk runs only in the test-mode run, rising at 5 ns past every 10 ns
+  real scan_period = 10.0;
+  bit  scan_clock_on = 1'b0;
+  real last_scan_rise = -1.0;
+
+  initial begin
+    longint edges;
+    edges = 0;
+    wait (scan_clock_on);
+    forever begin
+      edges++;
+      #((edges * scan_period / 2.0) - $realtime);
+      scan_clk = ~scan_clk;
+      if (scan_clk) last_scan_rise = $realtime;
     end
   end
 
@@ -259,6 +284,9 @@ module canberra_fs_tb;
   int         array_read_log_cycle [$];
   logic [8:0] fill_log [$];
   bit         fill_log_last [$];
+
+  // port counts of the last 64 cycles, for counter reads while the counters move
+  longint     count_history [COUNTERS][64];
 
   // sampled at the falling edge for the coming rising edge
   bit                   request_fire = 1'b0;
@@ -502,6 +530,7 @@ module canberra_fs_tb;
       model.on_fill(core_cycle, fill_id, fill_offset, fill_data, fill_last);
       if (fill_last) hub_busy[fill_id] = 1'b0;
     end
+    for (int index = 0; index < COUNTERS; index++) count_history[index][core_cycle % 64] = model.low[index];
     if (model.error != "") bench_fail(model.error);
   endtask
 
@@ -733,6 +762,72 @@ module canberra_fs_tb;
     value = longint'(data);
   endtask
 
+  // A moving counter must return a value that it held during the access. Port
+  // events reach the counters a few cycles late, and commands count when they
+  // enter the command register, ahead of their transfer.
+  task automatic read_moving_counter(int index);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int lag;
+    longint lowest;
+    longint highest;
+    lag = index == COUNT_REQUEST ? 16 : 8;
+    lowest = count_history[index][(core_cycle - lag) % 64];
+    ahb_transfer(1'b0, ADDRESS_COUNTERS + 12'(index * 4), '0, 3'd2, data, error, waits);
+    highest = model.high[index];
+    if (index == COUNT_ARRAY_READ || index == COUNT_DATA_OUT) highest += 2;
+    if (error) bench_fail($sformatf("counter %s read gets ERROR", counter_name(index)));
+    if (waits > 16) bench_fail($sformatf("counter %s read takes %0d wait states", counter_name(index), waits));
+    if (longint'(data) < lowest || longint'(data) > highest)
+      bench_fail($sformatf("%s reads %0d while the ports count %0d to %0d during the access", counter_name(index), data, lowest, highest));
+  endtask
+
+  // a write and, in its data phase, the address phase of a read
+  task automatic ahb_write_then_read(logic [11:0] write_address, logic [31:0] write_data, logic [11:0] read_address,
+                                     output logic [31:0] read_data, output bit error);
+    int stall;
+    int waits;
+    ahb_align();
+    ahb_hsel = 1'b1;
+    ahb_haddr = write_address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    stall = 0;
+    forever begin
+      @(negedge hclk);
+      if (ahb_hreadyout === 1'b1) break;
+      stall++;
+      if (stall > 64) bench_fail($sformatf("AHB address phase to %h never accepted", write_address));
+    end
+    @(posedge hclk);
+    #(SETTLE);
+    ahb_hwdata = write_data;
+    ahb_haddr = read_address;
+    ahb_hwrite = 1'b0;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1) bench_fail($sformatf("AHB write to %h takes a wait state", write_address));
+    if (ahb_hresp) bench_fail($sformatf("AHB write to %h gets ERROR", write_address));
+    @(posedge hclk);
+    #(SETTLE);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      if (ahb_hreadyout === 1'b1) begin
+        read_data = ahb_hrdata;
+        error = ahb_hresp;
+        break;
+      end
+      waits++;
+      if (waits > 64) bench_fail($sformatf("AHB read of %h never completes", read_address));
+    end
+    @(posedge hclk);
+    #(SETTLE);
+  endtask
+
   // every counter against the model, with the block quiet
   task automatic check_counters();
     longint value [COUNTERS];
@@ -815,7 +910,7 @@ module canberra_fs_tb;
   task automatic wait_page(int id, int limit);
     int waited;
     waited = 0;
-    while (!model.page_complete(id)) begin
+    while (!model.in_use[id] || !model.page_complete(id)) begin
       wait_cycles(1);
       waited++;
       if (waited > limit) bench_fail($sformatf("page of id %0d not returned", id));
@@ -1011,6 +1106,7 @@ module canberra_fs_tb;
       "registers":    test_registers();
       "same_die":     test_same_die();
       "random":       test_random();
+      "test_modes":   test_test_modes();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1109,6 +1205,87 @@ module canberra_fs_tb;
     check_counters();
   endtask
 
+  // array reads of each channel in the order of a list of ids
+  task automatic expect_channel_order(logic [8:0] expected [CHANNELS][$], string what);
+    int position [CHANNELS];
+    logic [8:0] logged;
+    foreach (position[channel]) position[channel] = 0;
+    foreach (array_read_log[index]) begin
+      logged = array_read_log[index];
+      if (position[logged[8:6]] < expected[logged[8:6]].size()) begin
+        if (logged != expected[logged[8:6]][position[logged[8:6]]])
+          bench_fail($sformatf("%s: array read %0d of channel %0d is id %0d, expected id %0d", what,
+                               position[logged[8:6]], logged[8:6], logged, expected[logged[8:6]][position[logged[8:6]]]));
+        position[logged[8:6]]++;
+      end
+    end
+  endtask
+
+  // Every way of every die holds a miss, accepted die 7 first so that age
+  // runs against die number, and the youngest way of each die is promoted. The
+  // promoted misses go first, oldest first, then the plain ones in age order
+  // once every die is idle again.
+  localparam int ORDER_WAYS = ENTRIES_PER_DIE < 4 ? ENTRIES_PER_DIE : 4;
+
+  task automatic check_order_across_dies();
+    logic [8:0] expected [CHANNELS][$];
+    int waited;
+    int youngest;
+    youngest = ORDER_WAYS - 1;
+    program_timing(200, 16);
+    set_enable(1'b0);
+    for (int way = 0; way < ORDER_WAYS; way++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int die = DIES - 1; die >= 0; die--) push_request(make_id(channel, die, way));
+      end
+    end
+    wait_until_accepted(800);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int die = 0; die < DIES; die++) promote_queue.push_back(9'(make_id(channel, die, youngest)));
+    end
+    wait_until_accepted(200);
+    wait_cycles(16);
+
+    // promoted misses across dies, with fragments slower than the fill port
+    fragment_percent = 80;
+    clear_logs();
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_log(CHANNELS * DIES, 600);
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int die = DIES - 1; die >= 0; die--) expected[channel].push_back(9'(make_id(channel, die, youngest)));
+    end
+    expect_channel_order(expected, "promoted misses across dies");
+    waited = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int die = 0; die < DIES; die++) begin
+        while (model.in_use[make_id(channel, die, youngest)]) begin
+          wait_cycles(1);
+          waited++;
+          if (waited > 16000) bench_fail($sformatf("promoted id %0d not filled", make_id(channel, die, youngest)));
+        end
+      end
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int die = 0; die < DIES; die++) expect_early_fill(make_id(channel, die, youngest));
+    end
+    if (array_read_log.size() != CHANNELS * DIES)
+      bench_fail($sformatf("%0d array reads with ENABLE low", array_read_log.size() - CHANNELS * DIES));
+
+    // plain misses, first across dies, then within each die by the model
+    fragment_percent = 100;
+    clear_logs();
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_log(CHANNELS * DIES, 600);
+    foreach (expected[channel]) begin
+      expected[channel].delete();
+      for (int die = DIES - 1; die >= 0; die--) expected[channel].push_back(9'(make_id(channel, die, 0)));
+    end
+    expect_channel_order(expected, "plain misses across dies");
+    wait_idle(40000);
+    program_timing(40, 16);
+  endtask
+
   task automatic test_promote();
     int id;
     int promote_cycle;
@@ -1124,7 +1301,9 @@ module canberra_fs_tb;
     int y2;
     int y3;
     int y4;
+    run_limit = 90000;
     start_up();
+    check_order_across_dies();
 
     // a promote to an idle die reaches the command port within 8 cycles
     for (int trial = 0; trial < 3; trial++) begin
@@ -1527,13 +1706,35 @@ module canberra_fs_tb;
     if (model.last_gap > 1 + 16) bench_fail($sformatf("data-out %0d cycles after its array read, read time 1", model.last_gap));
     program_timing(40, 16);
 
-    // counters against the model after mixed traffic
+    // counter reads back to back while the counters move
     traffic(12, 5, 10);
-    wait_cycles(700);
+    wait_cycles(150);
+    ahb_align();
+    for (int round = 0; round < 4; round++) begin
+      read_moving_counter(COUNT_FILL_BEAT);
+      read_moving_counter(COUNT_ARRAY_READ);
+      read_moving_counter(COUNT_FILL_BEAT);
+      read_moving_counter(COUNT_REQUEST);
+      read_moving_counter(COUNT_DATA_OUT);
+    end
+    wait_cycles(300);
+
+    // counters against the model after mixed traffic
     hub_auto = 1'b0;
     wait_idle(4000);
     promote_queue.push_back(9'(make_id(0, 0, 7)));
     wait_idle(200);
+
+    // writes to counter addresses complete at once and change nothing
+    for (int index = 0; index < COUNTERS; index++) ahb_write(ADDRESS_COUNTERS + 12'(index * 4), 32'hFFFF_FFFF);
+    ahb_write_then_read(ADDRESS_COUNTERS + 12'(COUNT_FILL_BEAT * 4), 32'h0, ADDRESS_COUNTERS + 12'(COUNT_REQUEST * 4), data, error);
+    if (error || longint'(data) != model.low[COUNT_REQUEST])
+      bench_fail($sformatf("REQUESTS read right behind a counter write returns %0d with response %0b, expected %0d",
+                           data, error, model.low[COUNT_REQUEST]));
+    ahb_write_then_read(ADDRESS_COUNTERS + 12'(COUNT_ERROR_WAY * 4), 32'h5, ADDRESS_COUNTERS + 12'(COUNT_FILL_BEAT * 4), data, error);
+    if (error || longint'(data) != model.low[COUNT_FILL_BEAT])
+      bench_fail($sformatf("FILL_BEATS read right behind a counter write returns %0d with response %0b, expected %0d",
+                           data, error, model.low[COUNT_FILL_BEAT]));
     check_counters();
   endtask
 
@@ -1661,8 +1862,16 @@ module canberra_fs_tb;
     if (value != model.low[COUNT_ERROR_ID_BUSY]) bench_fail($sformatf("ERROR_ID_BUSY reads %0d", value));
   endtask
 
+  // two rounds, the second on the streams of the next seed
   task automatic test_random();
     start_up(20 + below(random_test, 60), 8 + below(random_test, 24));
+    random_round();
+    seed_streams(seed + 1);
+    program_timing(20 + below(random_test, 60), 8 + below(random_test, 24));
+    random_round();
+  endtask
+
+  task automatic random_round();
     for (int phase = 0; phase < 6; phase++) begin
       backend_mode = below(random_test, 2);
       backend_order = below(random_test, 3);
@@ -1691,9 +1900,138 @@ module canberra_fs_tb;
     check_counters();
   endtask
 
+  // test inputs that move in mission mode
+  bit test_input_noise = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (test_input_noise && !scan_mode) begin
+      scan_trigger = chance(random_scan, 50);
+      scan_domain = chance(random_scan, 50);
+    end
+  end
+
+  // Capture: a trigger gives two edges to the selected domain and none to the
+  // other. A promote that matches nothing and a fragment for a slot that is
+  // not filling are held on their ports, so each edge of their domain
+  // transfers one, and the error counters show the number of edges once
+  // mission mode resumes.
+  task automatic trigger_capture();
+    @(posedge scan_clk);
+    #0.5;
+    scan_trigger = 1'b1;
+    #20.0;
+    scan_trigger = 1'b0;
+    #20.0;
+  endtask
+
+  task automatic capture_pulses();
+    @(posedge clk_core);
+    #(SETTLE);
+    monitor_on = 1'b0;
+    @(negedge scan_clk);
+    #1.0;
+    scan_en = 1'b0;
+    scan_domain = 1'b0;
+    scan_mode = 1'b1;
+    #30.0;
+    promote_id = 9'(make_id(7, 7, 3));
+    promote_valid = 1'b1;
+    frag_slot = 3'd0;
+    frag_offset = 7'd9;
+    frag_data = {8{32'hC0DE_0009}};
+    frag_valid = 1'b1;
+    #20.0;
+    trigger_capture();
+    scan_domain = 1'b1;
+    #30.0;
+    trigger_capture();
+    promote_valid = 1'b0;
+    frag_valid = 1'b0;
+    #20.0;
+    @(negedge scan_clk);
+    #1.0;
+    scan_mode = 1'b0;
+    scan_domain = 1'b0;
+    #30.0;
+    @(posedge clk_core);
+    #(SETTLE);
+    monitor_on = 1'b1;
+    wait_cycles(200);
+  endtask
+
+  // Shift: with scan_clk between its edges no output may move, however
+  // clk_core and clk_fl run. The resets end just before shift starts, so the
+  // ready flops change at the first edge that reaches their domains.
+  task automatic shift_edges();
+    real shift_start;
+    @(posedge clk_core);
+    #(SETTLE);
+    monitor_on = 1'b0;
+    core_rst_n = 1'b0;
+    fl_rst_n = 1'b0;
+    #25.0;
+    @(negedge scan_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    fl_rst_n = 1'b1;
+    #0.2;
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
+    shift_start = $realtime;
+    fork
+      forever begin
+        @(frag_ready or req_ready or promote_ready or cmd_valid or fill_valid or ahb_hreadyout or ahb_hresp);
+        if ($realtime != last_scan_rise && $realtime != shift_start)
+          bench_fail($sformatf("outputs change in shift %0.3f ns after the last scan_clk edge: frag_ready %0b req_ready %0b promote_ready %0b",
+                               $realtime - last_scan_rise, frag_ready, req_ready, promote_ready));
+      end
+      begin
+        repeat (4) @(posedge scan_clk);
+        #1.0;
+      end
+    join_any
+    disable fork;
+    scan_en = 1'b0;
+  endtask
+
+  task automatic test_test_modes();
+    longint counts_before [COUNTERS];
+    longint after;
+    longint expected;
+    start_up();
+
+    // mission traffic with the capture inputs moving and scan_clk running
+    test_input_noise = 1'b1;
+    traffic(24, 3, 5);
+    wait_cycles(1500);
+    hub_auto = 1'b0;
+    wait_idle(6000);
+    test_input_noise = 1'b0;
+    scan_trigger = 1'b0;
+    scan_domain = 1'b0;
+    check_counters();
+
+    for (int index = 0; index < COUNTERS; index++) read_counter(index, counts_before[index]);
+    capture_pulses();
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_counter(index, after);
+      expected = counts_before[index];
+      if (index == COUNT_ERROR_PROMOTE || index == COUNT_FRAGMENT_DROP) expected += 2;
+      if (after != expected)
+        bench_fail($sformatf("%s moves from %0d to %0d over one capture in each domain, expected %0d",
+                             counter_name(index), counts_before[index], after, expected));
+    end
+    model.promote_errors_sure += 2;
+    model.count(COUNT_FRAGMENT_DROP);
+    model.count(COUNT_FRAGMENT_DROP);
+    check_counters();
+
+    shift_edges();
+  endtask
+
   // watchdog
   always @(posedge clk_core) begin
-    if (core_cycle > RUN_LIMIT_CYCLES && !finished) bench_fail("watchdog: run exceeds its cycle limit");
+    if (core_cycle > run_limit && !finished) bench_fail("watchdog: run exceeds its cycle limit");
   end
 
   initial begin
@@ -1706,9 +2044,8 @@ module canberra_fs_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_core = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed * 7919 + 1);
-    random_flash = 64'hC2B2_AE3D_27D4_EB4F ^ 64'(seed * 104729 + 3);
-    random_test = 64'h1656_67B1_9E37_79F9 ^ 64'(seed * 1299709 + 5);
+    seed_streams(seed);
+    scan_clock_on = test_name == "test_modes";
     $display("test %s seed %0d period %0.4f ns entries per die %0d", test_name, seed, core_period, ENTRIES_PER_DIE);
     wait_cycles(10);
     monitor_on = 1'b1;
