@@ -271,7 +271,10 @@ module canberra_fs
       .read_sent_valid  (read_sent_valid[channel]),
       .read_sent_die    (read_sent_die[channel]),
       .done_valid       (slot_done_valid && slot_done_id[8:6] == channel),
-      .done_die         (slot_done_id[5:3])
+      .done_die         (slot_done_id[5:3]),
+      .slot_busy        (slot_busy),
+      .slot_filling     (slot_filling),
+      .slot_owner       (slot_owner)
     );
   end
 

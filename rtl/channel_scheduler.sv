@@ -34,7 +34,11 @@ module channel_scheduler
   input  logic                 read_sent_valid,
   input  logic [2:0]           read_sent_die,
   input  logic                 done_valid,
-  input  logic [2:0]           done_die
+  input  logic [2:0]           done_die,
+
+  input  logic [SLOTS-1:0]     slot_busy,
+  input  logic [SLOTS-1:0]     slot_filling,
+  input  logic [ID_BITS-1:0]   slot_owner [SLOTS]
 );
 
   // arrival counter
@@ -48,6 +52,32 @@ module channel_scheduler
       arrival_count <= '0;
     else
       arrival_count <= arrival_count_next;
+  end
+
+  // entries owning a slot kept through fl_rst_n, registered ahead of candidate 1
+  logic [ENTRIES_PER_DIE-1:0] slot_owned      [DIES];
+  logic [ENTRIES_PER_DIE-1:0] slot_owned_next [DIES];
+
+  always_comb begin
+    for (int die = 0; die < DIES; die++) begin
+      for (int way = 0; way < ENTRIES_PER_DIE; way++) begin
+        slot_owned_next[die][way] = 1'b0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (slot_busy[slot] && !slot_filling[slot]
+              && slot_owner[slot] == {3'(CHANNEL), 3'(die), 3'(way)})
+            slot_owned_next[die][way] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int die = 0; die < DIES; die++) begin
+      if (reset)
+        slot_owned[die] <= '0;
+      else
+        slot_owned[die] <= slot_owned_next[die];
+    end
   end
 
   // dies
@@ -80,6 +110,7 @@ module channel_scheduler
       .grant_way     (grant_way[die]),
       .done          (done_valid && done_die == die),
       .done_way      (die_way[die]),
+      .slot_owned    (slot_owned[die]),
       .valid         (queue_valid[die]),
       .waiter        (queue_waiter[die]),
       .oldest_valid  (oldest_valid[die]),

@@ -15,6 +15,7 @@ module die_queue
   input  logic [WAY_BITS-1:0]        grant_way,
   input  logic                       done,
   input  logic [WAY_BITS-1:0]        done_way,
+  input  logic [ENTRIES_PER_DIE-1:0] slot_owned,
 
   output logic [ENTRIES_PER_DIE-1:0] valid,
   output logic [ENTRIES_PER_DIE-1:0] waiter,
@@ -121,6 +122,22 @@ module die_queue
     end
   end
 
+  // After fl_rst_n an entry that still owns a kept slot goes first in both
+  // classes, or the die could take another entry that then waits for a slot
+  // forever. The stamps stay those of the oldest entries, which keeps the
+  // die's place in the channel and the age guard exact.
+  logic [ENTRIES_PER_DIE-1:0] owning;
+  logic                       owning_found;
+  logic [WAY_BITS-1:0]        owning_way;
+
+  assign owning = candidate & slot_owned;
+
+  find_first #(.WIDTH(ENTRIES_PER_DIE)) u_owning (
+    .bits  (owning),
+    .found (owning_found),
+    .index (owning_way)
+  );
+
   logic [WAY_BITS-1:0]   oldest_way_next;
   logic [STAMP_BITS-1:0] oldest_stamp_next;
   logic [WAY_BITS-1:0]   waited_way_next;
@@ -140,6 +157,10 @@ module die_queue
         waited_way_next |= WAY_BITS'(way);
         waited_stamp_next |= stamp[way];
       end
+    end
+    if (owning_found) begin
+      oldest_way_next = owning_way;
+      waited_way_next = owning_way;
     end
   end
 

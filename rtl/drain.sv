@@ -10,6 +10,7 @@ module drain
   input  logic [SLOTS-1:0]     slot_busy,
   input  logic [SLOTS-1:0]     slot_waiter,
   input  logic [SLOTS-1:0]     slot_complete,
+  input  logic [SLOTS-1:0]     slot_received,
   input  logic [ID_BITS-1:0]   slot_owner [SLOTS],
   input  logic [BEATS-1:0]     slot_arrival [SLOTS],
   input  logic [BEATS-1:0]     slot_sent [SLOTS],
@@ -40,6 +41,7 @@ module drain
   logic [3:0]       candidate_valid [SLOTS];
   logic [4:0]       candidate_index [SLOTS][4];
   logic [SLOTS-1:0] slot_ready;
+  logic [SLOTS-1:0] last_hold;
   logic [31:0]      sent_row_hit;
 
   logic [2:0]       primary_slot;
@@ -80,6 +82,21 @@ module drain
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic in_sent;
+    logic issued_126;
+    logic issued_127;
+    logic issued_now;
+
+    // The beat that will carry fill_last waits for the data-out's own 128
+    // fragments, because after fl_rst_n a kept slot can hold every beat before
+    // the re-read ends. The next pick is that beat once the count, the sent
+    // register and this cycle's issue add up to 127.
+    assign in_sent = sent_valid & (sent_slot == slot);
+    assign issued_126 = in_sent ? (slot_sent_count[slot] == 8'(BEATS - 3)) : (slot_sent_count[slot] == 8'(BEATS - 2));
+    assign issued_127 = in_sent ? (slot_sent_count[slot] == 8'(BEATS - 2)) : (slot_sent_count[slot] == 8'(BEATS - 1));
+    assign issued_now = issue & (pick_slot == slot);
+    assign last_hold[slot] = ~slot_received[slot] & (issued_now ? issued_126 : issued_127);
+
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
       logic [31:0] waiting;
       logic [31:0] unsent;
@@ -102,7 +119,7 @@ module drain
         .index (index)
       );
 
-      assign candidate_found[slot][pair] = found & eligible[slot];
+      assign candidate_found[slot][pair] = found & eligible[slot] & ~last_hold[slot];
 
       // the candidate just issued is stale for one cycle
       always_ff @(posedge clk) begin

@@ -87,7 +87,7 @@ module fill_skid
       fill_valid <= (count != '0) | beat_valid;
       fill_id <= next_beat.id;
       fill_offset <= next_beat.offset;
-      fill_last <= next_beat.last;
+      fill_last <= next_beat.last & ((count != '0) | beat_valid);
       fill_slot <= next_beat.slot;
     end
   end

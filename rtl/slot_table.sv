@@ -25,6 +25,7 @@ module slot_table
   output logic [SLOTS-1:0]   slot_filling,
   output logic [SLOTS-1:0]   slot_waiter,
   output logic [SLOTS-1:0]   slot_complete,
+  output logic [SLOTS-1:0]   slot_received,
   output logic [ID_BITS-1:0] slot_owner [SLOTS],
   output logic [BEATS-1:0]   slot_arrival [SLOTS],
   output logic [BEATS-1:0]   slot_sent [SLOTS],
@@ -40,6 +41,7 @@ module slot_table
   logic [SLOTS-1:0]   promote_hit;
   logic [SLOTS-1:0]   release_pending;
   logic [SLOTS-1:0]   done_pending;
+  logic [SLOTS-1:0]   done_reported;
   logic [SLOTS-1:0]   done_select;
   logic               done_found;
   logic [2:0]         done_slot;
@@ -62,10 +64,13 @@ module slot_table
     assign sent_here = sent_valid & (sent_slot == slot);
     assign free_here = free_valid & (free_slot == slot);
 
-    // a data-out completes when its own 128 fragments are in, not when the
-    // bitmap fills: beats kept across fl_rst_n would otherwise let the slot
-    // complete, drain and be reused while the repeated fragments still come
-    assign done_pending[slot] = slot_filling[slot] & fragment_count[slot][7];
+    // A data-out completes when its own 128 fragments are in, not when the
+    // bitmap fills, because beats kept across fl_rst_n would otherwise let the
+    // slot complete, drain and be reused while the repeated fragments still
+    // come. The report does not wait for filling, so a last fragment written
+    // in the first cycle of an abort still frees its entry.
+    assign slot_received[slot] = fragment_count[slot][7];
+    assign done_pending[slot] = slot_received[slot] & ~done_reported[slot];
 
     // ownership, released only once no data-out is outstanding
     always_ff @(posedge clk) begin
@@ -101,7 +106,18 @@ module slot_table
       end
     end
 
-    // filling, cleared by an abort, a completion or a release
+    // one completion report per data-out
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        done_reported[slot] <= 1'b0;
+      end else if (take_fresh[slot] | take_again[slot]) begin
+        done_reported[slot] <= 1'b0;
+      end else if (done_select[slot]) begin
+        done_reported[slot] <= 1'b1;
+      end
+    end
+
+    // filling, cleared by an abort or a completion
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_filling[slot] <= 1'b0;

@@ -42,6 +42,7 @@ module staging
 
   logic [SLOTS-1:0]     slot_waiter;
   logic [SLOTS-1:0]     slot_complete;
+  logic [SLOTS-1:0]     slot_received;
   logic [BEATS-1:0]     slot_arrival [SLOTS];
   logic [BEATS-1:0]     slot_sent [SLOTS];
   logic [7:0]           slot_sent_count [SLOTS];
@@ -94,6 +95,7 @@ module staging
     .slot_filling    (slot_filling),
     .slot_waiter     (slot_waiter),
     .slot_complete   (slot_complete),
+    .slot_received   (slot_received),
     .slot_owner      (slot_owner),
     .slot_arrival    (slot_arrival),
     .slot_sent       (slot_sent),
@@ -143,6 +145,7 @@ module staging
     .slot_busy       (slot_busy),
     .slot_waiter     (slot_waiter),
     .slot_complete   (slot_complete),
+    .slot_received   (slot_received),
     .slot_owner      (slot_owner),
     .slot_arrival    (slot_arrival),
     .slot_sent       (slot_sent),
