@@ -7,8 +7,9 @@ case worked through the plan, and each was fixed in the plan before the
 specification was written. R1 to R16 come from the review of the plan. R17
 to R20 come from the review of the changes to reset and capture that
 followed, and their chosen behaviour is stated in the Canberra-FS interface.
-A counterexample from the protocol models is added here as a row of its
-own.
+M1 to M3 are the counterexamples of the protocol models. R21 was found while
+fixing M1, and R22 by the four-state reset simulation. Each of these five
+was fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,28 @@ own.
      - serious
      - A static input ``scan_domain`` selects the one controller that responds to a trigger. The other fast domain and scan_clk receive no pulse.
      - pulse check on the netlist (two pulses in the selected domain, none in the other), capture-mode constraints
+   * - M1
+     - A die's data-out has written beat 0 of slot 0 when ``fl_rst_n`` comes. The entry is granted again and its page is read again into slot 0. Beat 1 arrives, the kept bitmap is full, the slot completes, the die goes IDLE and the entry is freed, and the repeated beat 0 then arrives for a slot whose die is not transferring.
+     - serious
+     - A data-out completes when its own 128 fragments have arrived, counted from its take (``slot_received``). The arrival bitmap is kept across ``fl_rst_n`` and the repeated take, and only marks the beats that may be sent.
+     - message model, reset_fl
+   * - M2
+     - A waited-on slot has sent beat 0 when ``fl_rst_n`` comes. The page is read again, beat 1 arrives first and is sent with ``fill_last``. The slot and the id are freed while the repeated beat 0 is still on its way, so the hub may reuse the id while fragments of the old page still come.
+     - serious
+     - The beat that would carry ``fill_last`` is held until the current data-out's 128 fragments have arrived. The hold is worked out a cycle early, so the drain serves another slot meanwhile.
+     - message model, reset_fl
+   * - M3
+     - Die 0 owns slot 0 and die 1 owns slot 1 for data-outs that ``fl_rst_n`` aborts. Another entry of each die has a waiter, is granted first, reaches READY and waits for a free slot, while the owners of the kept slots are never granted again. No rule can fire.
+     - serious
+     - After ``fl_rst_n`` an entry that owns a kept slot becomes its die's candidate in both classes, ahead of every other entry of that die, and the die keeps its stamps and class in the channel. A READY die whose entry owns a kept slot issues its data-out with no slot free.
+     - message model, reset_fl
+   * - R21
+     - The 128th fragment of a page is written in the first cycle of an ``fl_rst_n`` abort, at the edge that clears filling. Completion waits for filling, so no ``slot_done`` is reported, the entry stays valid, and the page is read and sent a second time.
+     - serious
+     - ``slot_done`` is reported once per data-out when its fragment count reaches 128, whether or not the slot still counts as filling. The die keeps its way through the abort, so the report frees the entry.
+     - reset_fl
+   * - R22
+     - After ``core_rst_n`` the fill output register loads ``fill_last`` from the drain's beat tag, which has no reset, while ``fill_valid`` is low, so ``fill_last`` is unknown at the port. A hub that ignores it while ``fill_valid`` is low is unaffected, but a control output is unknown after reset.
+     - minor
+     - ``fill_last`` is loaded only with a beat, so it is low whenever ``fill_valid`` is low.
+     - four-state reset simulation

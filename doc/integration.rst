@@ -64,6 +64,18 @@ transfer from the register side has landed, at most 32 clk_core cycles
 after both ``core_rst_n`` and ``hresetn`` are released. After
 ``core_rst_n`` or ``fl_rst_n`` the restart hold then adds at least
 READ_TIME plus QUIET_TIME cycles before the first array read or data-out.
+Registers may be written while ``core_rst_n`` is held. No settings transfer
+starts during that reset, so the first one that lands after it carries the
+values written meanwhile.
+
+``ahb_hreadyout`` is low while the register logic is in reset. That reset
+lasts until two hclk edges after ``hresetn`` rises, and ``ahb_hreadyout``
+rises at the edge after, so a transfer started in the first cycle after
+``hresetn`` waits. This departs from the AHB-Lite recommendation that
+HREADYOUT be high during reset. It is deliberate, because no port of the
+block accepts a transfer while the logic behind it is in reset. The
+interconnect must therefore not assume that the block's HREADYOUT is high
+during or right after ``hresetn``.
 
 Memory hub
 ----------

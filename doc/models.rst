@@ -103,20 +103,23 @@ The models required these rules, which the specification takes in:
   reaches the slot, and the invariant that an entry's waiter is also its
   slot's holds.
 - After ``fl_rst_n``, an entry that owns a slot is granted before every other
-  entry of its die (counterexample M3).
-- A data-out into a slot that its id already owns clears the slot's arrival
-  bitmap and keeps its sent record. The page is complete only when every
-  fragment of the new read has arrived (counterexample M1).
-- The beat that will carry ``fill_last`` waits until the slot's page has
-  fully arrived. This changes nothing in normal operation, where the 128th
-  beat sent is also the last to arrive (counterexample M2).
-- A grant needs an empty channel buffer, read from its register, so a
-  channel grants at most every other cycle. The command port serves eight
-  channels, so this costs no throughput.
+  entry of its die, in both classes (counterexample M3).
+- A data-out into a slot that its id already owns keeps the slot's arrival
+  bitmap and sent record and restarts the count of its fragments. The
+  data-out is complete only when its own 128 fragments have arrived, whatever
+  the bitmap shows (counterexample M1).
+- The beat that will carry ``fill_last`` waits until the current data-out's
+  128 fragments have arrived. This changes nothing in normal operation, where
+  the 128th beat sent is also the last to arrive (counterexample M2).
+- A grant needs a channel buffer that is empty, read from its register. The
+  RTL also grants when the buffer is taken by the command select in the same
+  cycle, which the pipeline model does not do.
 - Within a channel, the lowest-numbered READY die leads its class in the
   command order, and a data-out takes the lowest-numbered free slot.
-- A request's stamp is taken from the arrival counter when the request is
-  accepted at the pins.
+- In the pipeline model a request's stamp is taken from the arrival counter
+  when the request is accepted at the pins. The RTL takes it when the entry
+  is created, after its queue write, and the specification derives the guard
+  margin for that (Sizes and margins).
 
 Findings
 --------
@@ -212,7 +215,11 @@ What the models leave out
 
 The message model merges the request path into the queue entry, because a
 promote sets the waiter in either, and merges the command register into the
-transfer on the command port. Neither the age order nor the command order is
+transfer on the command port. A repeated data-out clears the model's arrival
+record of its slot, which then stands for the RTL's count of the data-out's
+own fragments. The RTL keeps its arrival bitmap across ``fl_rst_n`` and may
+send a kept beat before the re-read repeats it. Such a beat is of the same
+row and so carries the same data, but that order is not explored. Neither the age order nor the command order is
 modelled, so any free entry may be granted and any READY die may issue, which
 allows more orders than the design. READ_TIME is taken as the back end's
 bound on an array read, so the timer expires with the read. The restart hold
@@ -228,7 +235,9 @@ one fragment a cycle, in beat order within a page but from any page and with
 any delay. Later promotes, out-of-order beats and the resets are covered by
 the message model. Bank conflicts between scatter and drain, the settings
 and the other seven channels' share of the command port are not modelled,
-and neither is a stamp taken at the queue write instead of at the pins.
+and neither is a stamp taken at entry creation instead of at the pins, the
+RTL's second write-buffer entry, nor a grant in the cycle in which the
+command select takes the channel buffer.
 
 Running the models
 ------------------

@@ -14,8 +14,8 @@ produces that behaviour, and derives its main sizes and margins.
 item                                         value
 ===========================================  ===========================================================
 channels, dies per channel                   8, 8 (64 dies)
-queue entries per die (``ENTRIES_PER_DIE``)  8, or 4 if the first synthesis needs it
-outstanding misses                           512 at 8 entries, 256 at 4
+queue entries per die (``ENTRIES_PER_DIE``)  4, chosen at the first synthesis (8 also builds)
+outstanding misses                           256 (512 at 8 entries)
 staging                                      8 slots of 4 KB, each 128 beats of 256 bits
 throughput                                   one fill beat and one command per clk_core cycle, 28.8 GB/s
 size                                         about 50,000 instances and 14 memory macros
@@ -49,11 +49,12 @@ Miss lifecycle
 The hub names each miss by a 9-bit id, ``{channel, die, way}``, and keeps
 at most ``ENTRIES_PER_DIE`` misses per die outstanding. The id is therefore
 the address of the miss in the entry flops and in the queue SRAM, and a
-promote needs no search. A queue entry becomes valid at the edge that writes
-its payload into the queue SRAM, so a command never reads a row before it is
-written. The entry stays valid until its page has fully arrived in a staging
-slot. The id remains in use after that as the owner of the slot, until the
-fill beat with ``fill_last`` has transferred.
+promote needs no search. A queue entry becomes valid at the edge after the
+one that writes its payload into the queue SRAM, so a command never reads a
+row before it is written. The entry stays valid until the 128 fragments of
+its data-out have arrived in a staging slot. The id remains in use after
+that as the owner of the slot, until the fill beat with ``fill_last`` has
+transferred.
 
 Each entry keeps a valid, an issued and a waiter bit and an 8-bit stamp
 in flops. The issued bit is set at the grant and cleared when the entry is
@@ -62,12 +63,13 @@ candidates. The die states and their transitions are listed in the
 Canberra-FS interface, Normal operation. The events that move them are:
 
 * the grant, from IDLE to GRANTED,
-* the array read transferring on the command port, from GRANTED to READING,
-  which loads the die timer with READ_TIME,
-* the timer reaching zero, from READING to READY,
+* ``read_sent_valid``, one cycle after the array read transfers on the
+  command port, from GRANTED to READING, which loads the die timer with
+  READ_TIME,
+* the timer running out after READ_TIME cycles, from READING to READY,
 * the data-out leaving the command select stage, from READY to TRANSFER,
-* the 128th fragment of the data-out written into the slot, from TRANSFER
-  to IDLE, which also frees the entry,
+* ``slot_done`` for the data-out, from TRANSFER to IDLE, which also frees
+  the entry,
 * an abort (``fl_rst_n``), from any state to IDLE, with the entry kept
   valid and its issued bit cleared.
 
@@ -80,26 +82,29 @@ Request intake and write buffer
 -------------------------------
 
 ``req_ready`` comes from a register, so it reflects the intake state of the
-previous cycle. A request
-accepted at edge 0 is held in the pin register. In the next cycle its id is
-checked against the valid entries, the slot owners and the requests still
-in the intake stages, and its way against ``ENTRIES_PER_DIE``. A request
-that fails is dropped and counted. One that passes enters the one-entry
-write buffer at edge 1. It is written into its queue SRAM at the end of the
-first cycle in which the command unit does not read that SRAM, and at that
-edge the intake
-raises ``entry_new_valid``, and the channel scheduler sets the entry's
-valid bit, its stamp and its row of the age matrix. With no conflict the
-entry is valid at edge 2. ``req_ready`` falls while the write buffer holds a
-request that has not been written, while any channel's age guard is active
-and while clk_core is in reset.
+previous cycle. A request accepted at edge 0 is held in the pin register. In
+the next cycle its id is checked against the valid entries, the owners of
+busy slots, the requests in the write buffer and the entry being announced,
+and its way against ``ENTRIES_PER_DIE``. A request that fails is dropped and
+counted. One that passes enters the two-entry write buffer at edge 1. The
+buffer's head is written into its queue SRAM at the end of the first cycle
+in which the command unit does not read that SRAM. The intake raises
+``entry_new_valid`` from a register at that edge, and at the next edge the
+channel scheduler sets the entry's valid bit, its stamp and its row of the
+age matrix. With no conflict the SRAM is written at edge 2 and the entry is
+valid at edge 3.
 
-A promote is held in its own pin register and matched in the next cycle, in
-this order: the requests in the intake stages, the valid entries, then the
-owners of occupied slots. A request that is matched carries the waiter into
-its new entry. A match on an entry or a slot is registered and broadcast
-(``promote_out_valid``), and both the channel scheduler and the slot table
-set their waiter bits at the following edge. An id can match an entry and a
+``req_ready`` is low during reset, while the write buffer will hold two
+requests after the current edge, and while any channel's ``age_block`` is
+set. Two entries let the registered ready sustain one request per cycle.
+
+A promote is held in its own pin register and matched in the next cycle
+against the request in the pin register, the write buffer, the entry being
+announced, the valid entries and the owners of busy slots, all at once. A
+request that is matched carries the waiter into its new entry. Every match is
+registered and broadcast (``promote_out_valid``), and the channel scheduler
+(entry, channel buffer and die state) and the slot table set their waiter
+bits at the following edge. An id can match an entry and a
 slot at once (a die in TRANSFER), and both are then set. A promote that
 matches nothing is dropped and counted. ``promote_ready`` is high except
 during reset.
@@ -107,29 +112,42 @@ during reset.
 Channel scheduler
 -----------------
 
-Each channel has its own scheduler over its 64 entries. Order within a die
-is held by an 8 by 8 age matrix (28 bits, one per pair of ways). A new
-entry is marked younger than every valid entry of its die. Across the dies
-of a channel, entries are compared by their stamps, which come from the
-channel's arrival counter. The counter holds the stamp of the newest entry
-and wraps at 256. Stamps are compared modulo 256, which is exact while the
-live stamps of a channel span less than 128.
+Each channel has its own scheduler over its entries. Order within a die is
+held by an age matrix with one bit per pair of ways (6 bits at 4 ways, 28
+at 8). A new entry is marked younger than every valid entry of its die.
+Across the dies of a channel, entries are compared by their stamps, which
+come from the channel's arrival counter. The counter holds the stamp that
+the next entry will take, advances once per new entry and wraps at 256.
+Stamps are compared modulo 256, which is exact while the live stamps of a
+channel span less than 128.
 
-The age guard keeps that span. A channel raises ``age_block`` while its
-counter stands 124 or more ahead of the stamp of its oldest live entry,
-and ``req_ready`` then falls at the next edge. The oldest live stamp may be
-a few cycles stale, which only makes the distance larger and the guard
-earlier, so that reduction is pipelined away from the counter.
+The age guard keeps that span. Each die offers the stamp of its oldest
+candidate and that of its entry in work (granted and not yet freed, kept
+through an abort). A channel sets ``age_block`` at the next edge when the
+counter, after this cycle's new entry, stands 124 or more ahead of either
+stamp of any die, and ``req_ready`` falls at the edge after that. The stamps
+are registers of the candidate pipeline and may be a cycle or two stale,
+which only makes the distance larger and the guard earlier, so the
+reduction stays out of the grant loop. The margin is derived in Sizes and
+margins.
 
 The candidate pipeline runs two cycles ahead of the pick:
 
 ===========  ==============================================================================================================================================================
 stage        work
 ===========  ==============================================================================================================================================================
-candidate 1  per die, from the valid, issued and waiter bits and the age matrix, the oldest candidate and the oldest waited-on candidate, as one-hot ways with their stamps
+owned        per entry, whether it owns a kept slot (busy and not filling), registered from the slot table a cycle ahead of candidate 1
+candidate 1  per die, from the valid, issued and waiter bits and the age matrix, the oldest candidate and the oldest waited-on candidate, as ways with their stamps
 candidate 2  per pair of dies and for both classes, the modulo-256 stamp compare, giving an 8 by 8 order matrix
 pick         among IDLE dies with a candidate, the waited-on class first, the die that is older than every other eligible die in the order matrix
 ===========  ==============================================================================================================================================================
+
+After ``fl_rst_n`` an entry that owns a kept slot becomes its die's candidate
+in both classes, ahead of every other entry of that die. The die keeps the
+stamps of its oldest entries and its class, so its place in the channel and
+the age guard are unchanged. Without this rule the die could take another
+entry, which would then wait for a free slot while the owner of the kept
+slot is never granted (model counterexample M3).
 
 The pick and the update of the die state form the block's only single-cycle
 loop. The winning die goes to GRANTED, its entry's issued bit is set and the
@@ -140,18 +158,21 @@ name an entry that has since been granted or freed. A granted entry sits at
 a die that is no longer IDLE, and a freed entry was already issued when the
 candidate was formed, so neither can be picked.
 
-The channel buffer holds one grant ``{die, way, waiter}``. A pick is made
-only while the buffer is empty at the start of the cycle, so the loop never
-depends on the command unit in the same cycle. This allows one grant per
-channel every two cycles, four per cycle over the block, against a demand of
-one array read per page. No grant is made while ENABLE is low, while the
-first settings transfer after ``core_rst_n`` has not landed, or during the
-restart hold.
+The channel buffer holds one grant ``{die, way, waiter}``, and its waiter is
+also set by a promote. A pick is made while the buffer is empty or is taken
+by the command select in the same cycle (``buffer_take``), so a channel can
+grant in every cycle in which its previous grant is taken. No grant is made
+while ENABLE is low, while the first settings transfer after ``core_rst_n``
+has not landed, during the restart hold or during ``fl_rst_n``.
 
-Each die has its state and a 16-bit down timer. ``read_sent_valid`` from
-the command unit loads the timer with the READ_TIME in use, and the die
-becomes READY when it reaches zero. READY dies, with their way and waiter,
-are offered to the command unit as data-out candidates (``die_ready``).
+Each die has its state, a waiter flag and a 16-bit down timer.
+``read_sent_valid`` from the command unit, one cycle after the array read
+transfers, loads the timer with the READ_TIME in use. The die stays in
+READING for READ_TIME cycles (a value of 0 counts as 1) and is then READY,
+READ_TIME + 1 cycles after the transfer. READY dies, with their way and
+waiter, are offered to the command unit as data-out candidates
+(``die_ready``). The way is kept through an abort, so a ``slot_done`` that
+follows an abort still frees its entry.
 
 Command unit
 ------------
@@ -159,31 +180,35 @@ Command unit
 The command unit issues at most one command per cycle from the eight
 channel buffers and the READY dies. Its order is a waited-on data-out, a
 waited-on array read, any other data-out, then any other array read. Each
-class has its own round-robin pointer across channels. Per channel, the
-data-out candidate is chosen a cycle ahead from the READY dies, waited-on
-dies first and otherwise round-robin. A data-out needs a slot. It takes the
-slot that already belongs to its id if there is one (after ``fl_rst_n``),
-or else the lowest-numbered free slot. The slot table shows a take one
-cycle late, so the command unit masks the slot and the die of the data-out
-it selected in the previous cycle.
+class has its own round-robin pointer across channels. Within a channel the
+lowest-numbered eligible READY die leads its class, a waited-on die first. A
+READY die is eligible when its entry owns a kept slot, matched a cycle ahead
+from registered flags, or when any slot is free. A data-out takes the kept
+slot of its id if there is one (after ``fl_rst_n``), or else the
+lowest-numbered free slot found at select. The slot table shows a take one
+cycle late, so the free slots exclude the slot being taken and the one taken
+in the previous cycle. A die leaves READY at the select edge and needs no
+mask.
 
 The command pipeline has three stages:
 
-* select, which picks the command, takes the channel buffer or the slot,
-  reports the data-out to its scheduler (``dataout_valid``) and the slot to
-  the slot table (``slot_take_valid``), and drives the queue SRAM address
-  ``{channel[1:0], die, way}`` of an array read to SRAM ``channel[2]``,
-* read, in which the SRAM returns the request (218 ps plus the 10% derate),
-* the command register next to the pins, which forms ``cmd_data`` and
-  counts the command.
+==========  ====================================================================================================================================================================
+stage       work
+==========  ====================================================================================================================================================================
+select      picks the command, takes the channel buffer or reports the data-out to its scheduler (``dataout_valid``), drives the queue SRAM address ``{channel[1:0], die, way}`` of an array read to SRAM ``channel[2]``, and records the event for the counters
+read        the SRAM returns the request (218 ps plus the 10% derate), and a data-out takes its slot (``slot_take_valid``) with the die's waiter
+register    the command register next to the pins, which forms ``cmd_data``
+==========  ====================================================================================================================================================================
 
-A two-entry skid sits behind the command register. Select proceeds only when
-the stored commands and the one in the read stage leave room, so a command
-read from the SRAM always has a place when ``cmd_ready`` is low. When an
+Two skid entries sit behind the command register, because select cannot see
+``cmd_ready``. Select proceeds only while the command register, the skid and
+the read stage hold at most two commands between them, so a command read
+from the SRAM always has a place when ``cmd_ready`` is low. One cycle after an
 array read transfers on the port, ``read_sent_valid`` starts its die's timer.
 The queue SRAM read has priority over a request write, which waits in the
 write buffer. The two SRAMs are independent, so a read of one and a write of
-the other share a cycle.
+the other share a cycle. ``fl_rst_n`` clears the read stage, the skid and the
+command register, and nothing is selected during the restart hold.
 
 Fragment FIFO
 -------------
@@ -193,12 +218,15 @@ Fragments enter on clk_fl through a pin register and are written into four
 The 10-bit tag ``{slot, offset}`` is written into a 64-entry flop array at
 the same pointer. The pointers are 7 bits (6 address bits and a wrap bit),
 kept in Gray code and passed to the other side through two-flop
-synchronizers. ``frag_ready`` is a register and falls when fewer than four
-entries are free, which covers the fragment in the pin register and the one
-accepted under the registered ready.
+synchronizers, followed by a Gray-to-binary register. ``frag_ready`` is a
+register and falls when fewer than four entries are free against the
+synchronized read pointer, which covers the fragment in the pin register,
+the one accepted under the registered ready and one more. It is also gated
+low from the first cycle of either write-side reset.
 
-The read side on clk_core reads the macros and the tag array at the read
-pointer and registers the fragment next to the FIFO, which starts the
+The read side on clk_core reads one entry per cycle while the synchronized
+write pointer differs from its own. The macro read is one stage, and the
+fragment with its tag is then registered next to the FIFO, which starts the
 scatter bus. A tag entry is written at least two synchronizer cycles before
 the read side can see its pointer, so it is stable when read. The write side
 is reset by ``fl_rst_n`` or ``core_rst_n`` (``fl_reset``, ``core_reset_fl``)
@@ -212,58 +240,103 @@ Slot table
 ~~~~~~~~~~
 
 Each of the eight slots holds its owner id, busy, filling and waiter flags,
-an arrival bitmap and a sent bitmap (128 bits each), a count of the
-fragments received for its current data-out, and a count of sent beats. A
-take from the command unit sets busy and filling, the owner and the waiter,
-and clears the fragment count. A take of a slot that the id already owns
-keeps its arrival and sent bitmaps. The slot is complete when its fragment
-count reaches 128. It then stops filling and reports ``slot_done`` to the
-scheduler, which frees the entry. Completion rests on the count and
-not on the bitmap, because after ``fl_rst_n`` the bitmap can be full before
-the re-read has returned its 128 fragments, and the rest would land in the
-slot's next page. The slot is free again when its last beat transfers on
-the fill port.
+an arrival bitmap and a sent bitmap (128 bits each), a count of sent beats,
+and a count of the fragments received for its current data-out.
+
+=====================================  =================================================================================================
+event                                  effect
+=====================================  =================================================================================================
+take of a free slot                    busy, filling, owner and waiter set, both bitmaps and both counts cleared
+take of a slot the id already owns     filling set, fragment count cleared, bitmaps, sent count and owner kept, waiter set if the die has one
+fragment accepted                      arrival bit set, fragment count advanced
+128 fragments since the take           ``slot_received`` high, ``slot_done`` reported once for the data-out, filling cleared
+``fl_rst_n``                           filling cleared, everything else kept
+fill beat with ``fill_last`` taken     busy cleared one cycle later, or once the slot stops filling
+=====================================  =================================================================================================
+
+A data-out completes when its own 128 fragments have arrived, counted from
+its take, whether or not the slot still counts as filling. The slot table
+then reports ``slot_done`` through a register, one slot per cycle, and the
+scheduler frees the entry and returns the die to IDLE at the next edge.
+Completion rests on the count and not on the bitmap, because after
+``fl_rst_n`` the bitmap can be full before the re-read has returned its 128
+fragments, and the rest would land in the slot's next page (model
+counterexample M1). The report does not wait for filling, because a page's
+last fragment can be written in the first cycle of an ``fl_rst_n`` abort.
+Without a report that entry would stay valid and its page would be read and
+sent a second time. The arrival bitmap is kept across ``fl_rst_n`` and a
+repeated take, and the beats it marks may leave before the re-read repeats
+them. They are of the same flash row, so they equal the re-read data.
+
+For the drain, a slot is complete (``slot_complete``) when its arrival
+bitmap is full. The bitmap is reduced in two register stages, per quarter
+and then whole.
 
 Scatter
 ~~~~~~~
 
 The scatter bus runs west from the FIFO register along the top of the bank
-row to a register in each bank channel. There a fragment is dropped and
+row to an input register beside the banks. There a fragment is dropped and
 counted if its slot is not filling or the restart hold is active. Otherwise
-it is written into bank pair ``offset[1:0]`` at row ``{slot, offset[6:2]}``,
-and the arrival bit and the fragment count are updated at the same edge. A
-scatter write always proceeds. Every fragment leaving the FIFO, dropped or
-not, is reported to the restart hold (``fragment_seen``).
+its row ``{slot, offset[6:2]}`` and data are loaded into the access register
+of bank pair ``offset[1:0]``, and the arrival bit and the fragment count are
+updated at the same edge. The macro is written at the following edge, before
+any drain read of that beat can reach it. A scatter write always proceeds.
+Every fragment in the input register, dropped or not, is reported to the
+restart hold (``fragment_seen``) and names the pair that the drain must
+avoid in that cycle.
 
 Staging banks
 ~~~~~~~~~~~~~
 
 The eight ``fakeram_256x128`` macros form four single-ported pairs of 256
 bits. Consecutive beats rotate over the pairs, so a page returned in order
-writes each pair every fourth cycle. The pair that the scatter writes is
-known one cycle ahead from its register, and the drain reads any of the
-other three in the same cycle.
+writes each pair every fourth cycle. Each pair has an access register beside
+its macros, in which a write wins over a read, and a read register right
+after them. The pair that the scatter writes is known one cycle ahead from
+its input register, and the drain reads any of the other three in the same
+cycle.
 
 Drain and fill skid
 ~~~~~~~~~~~~~~~~~~~
 
-A slot is eligible for draining when it is busy, has an arrived beat not yet
-sent, and is complete or waited on. Waited-on slots go first, then complete
-ones, round-robin within each class. The drain pipeline is:
+A slot is eligible for draining when it is busy and is complete or waited
+on. The drain pipeline is:
 
-* pick, in which the chosen slot's lowest arrived and unsent beat outside the
-  pair being written is found and its sent bit set in the same cycle, so a
-  beat is never picked twice, and the bank read is issued,
-* read, ending in the register of the bank channel,
-* the drain bus north to a register at the fill port, which enters the fill
-  skid.
+=============  ====================================================================================================================================
+stage          work
+=============  ====================================================================================================================================
+search         per slot and bank pair, the lowest arrived and unsent beat, registered with the slot's ready flag
+order          a primary and a backup slot, registered: waited-on ready slots first, otherwise the current slot while it stays ready, then round-robin
+pick           a pair of the primary slot (else the backup) that the scatter leaves free, in turn after the last pair used, if a credit is left
+access         the pair's access register, with the beat in the sent register
+read           the macro read
+read register  the register in the bank channel, after which the drain bus runs north to the fill skid
+=============  ====================================================================================================================================
 
-The fill skid holds four beats, the fill output register among them. The
-drain picks only while the skid has a credit for every beat in flight, so
-low ``fill_ready`` loses nothing and a steady ``fill_ready`` gives one beat
-per cycle. Each beat carries the slot owner as ``fill_id`` and its offset.
-The 128th beat sent for the id carries ``fill_last``. The drain and the fill
-port keep running during the restart hold.
+The sent register sets the sent bit one cycle after the pick. The search
+masks the beat in the sent register, and a candidate just picked is
+stale for one cycle, so a beat is never picked twice. Each beat carries the
+slot owner as ``fill_id`` and its offset. The 128th beat sent for the slot,
+counted across ``fl_rst_n``, carries ``fill_last``.
+
+The beat that would carry ``fill_last`` is held until the current
+data-out's 128 fragments have arrived (``slot_received``), because after
+``fl_rst_n`` a kept slot can have sent every other beat while the re-read is
+still arriving (model counterexample M2). The hold is worked out a cycle
+early, from the sent count, the beat in the sent register and the beat being
+picked, so the slot drops out of the search and the drain serves another
+slot meanwhile. In normal operation the 128th beat sent is also the last to
+arrive, and the hold costs nothing.
+
+The fill skid has four entries behind the fill output register at the pins.
+The drain holds four credits. One is taken at each pick and returned when a
+beat moves into the output register, so every beat picked has a place, low
+``fill_ready`` loses nothing, and the four cycles from pick to output are
+covered for one beat per cycle. ``fill_last`` is loaded only with a beat, so
+it is low whenever ``fill_valid`` is low. The skid reports the slot free one
+cycle after the ``fill_last`` beat transfers. The drain and the fill port
+keep running during the restart hold.
 
 Restart hold
 ------------
@@ -277,8 +350,8 @@ these phases:
 #. waiting for the first settings transfer after the reset
    (``settings_valid``), which is already present after ``fl_rst_n`` alone,
 #. READ_TIME cycles,
-#. QUIET_TIME cycles without a fragment leaving the FIFO, restarted by each
-   fragment.
+#. QUIET_TIME cycles without a fragment in the scatter input register,
+   restarted by each fragment.
 
 While the hold is active, no grant is made, the command unit selects
 nothing, and the scatter drops and counts every fragment. A die read started
@@ -299,10 +372,13 @@ The settings handshake carries all three settings at once. The hclk side
 holds the values steady, flips ``settings_toggle`` and waits for
 ``settings_ack_toggle``. It starts a transfer after every write to a setting
 and whenever either side leaves reset, so a clk_core copy reset to its
-defaults by ``core_rst_n`` is reloaded with the programmed values. The
+defaults by ``core_rst_n`` is reloaded with the programmed values. No
+transfer starts while clk_core is in reset (``core_reset_ahb``), so the
+first one that lands after it carries any values written meanwhile. The
 clk_core side captures the values when the synchronized toggle differs from
 its own copy, sets ``settings_valid`` and returns the toggle. A write that
-arrives during a transfer is sent by the next one.
+arrives during a transfer is sent by the next one. ``hresetn`` also clears
+the clk_core side's handshake state, but not its copy of the settings.
 
 A counter read flips ``snapshot_toggle`` with the counter index, and
 ``ahb_hreadyout`` stays low. The clk_core side copies the counter into
@@ -310,6 +386,11 @@ A counter read flips ``snapshot_toggle`` with the counter index, and
 value. A counter read while clk_core is in reset, or one pending when
 clk_core enters reset, ends with the two-cycle ERROR response, because no
 snapshot would come.
+
+``ahb_hreadyout`` is low while the register logic is in reset. That reset
+ends two hclk edges after ``hresetn`` rises, and ``ahb_hreadyout`` rises at
+the edge after that, so a transfer started in the first cycle after
+``hresetn`` waits until the logic behind the port is out of reset.
 
 Clocks and test
 ---------------
@@ -377,18 +458,23 @@ Resets. Inside the block it is reached as follows.
 ``core_rst_n`` clears every clk_core flop to its default, which empties the
 entries, dies, slots and counters and returns the settings copy to its
 defaults with ``settings_valid`` low. The FIFO is emptied on both sides and
-``frag_ready`` is low. The hclk side starts a settings transfer when
-``core_reset_ahb`` falls, and the restart hold follows.
+``frag_ready`` is low. The hclk side starts no settings transfer while
+``core_reset_ahb`` is high and starts one when it falls, and the restart
+hold follows.
 
 ``fl_rst_n`` empties the FIFO and, through ``fl_reset_core`` as ``abort``,
 flushes the channel buffers and the command pipeline, so ``cmd_valid``
 falls. Every die that is not IDLE returns to IDLE and its entry, still
 valid, has its issued bit cleared and is picked again. Every slot keeps its
-owner, its arrival and sent bitmaps and its waiter flag, and stops filling.
-A slot left without a data-out is taken again by its own id, so a re-read
-page lands in the same slot and only beats not yet sent leave. The beats
-kept from before the reset are of the same flash row, so they equal the data
-of the re-read. The restart hold follows.
+owner, its arrival and sent bitmaps, its counts and its waiter flag, and
+stops filling. A ``slot_done`` still due for a page whose last fragment was
+written in the first cycle of the abort is reported and frees its entry. An
+entry that owns a kept slot is granted before every other entry of its die,
+and its data-out takes the same slot again, so a re-read page lands there
+and only beats not yet sent leave. The beats kept from before the reset are
+of the same flash row, so they equal the data of the re-read. The re-read
+completes on its own 128 fragments, and its ``fill_last`` beat waits for
+them. The restart hold follows.
 
 ``hresetn`` returns the hclk registers to their defaults. The clk_core copy
 keeps its values until the settings transfer that the hclk side starts on
@@ -396,8 +482,11 @@ leaving reset, which carries the defaults. Traffic goes on.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``req_ready`` and ``promote_ready`` are low during ``core_rst_n``,
-``frag_ready`` during either ``core_rst_n`` or ``fl_rst_n``, and
-``cmd_valid`` and ``fill_valid`` are low during ``core_rst_n``.
+``frag_ready`` during either ``core_rst_n`` or ``fl_rst_n``, ``cmd_valid``
+and ``fill_valid`` during ``core_rst_n``, and ``ahb_hreadyout`` during
+``hresetn`` (see Registers and handshakes). Inside the block each reset
+lasts until its synchronizer releases, two edges of the receiving clock after
+the pin rises.
 
 Errors
 ------
@@ -410,7 +499,7 @@ case                                                                 detected in
 ===================================================================  ====================================================
 request with an id in use, or with an unused way                     intake check stage, the cycle after the pin register
 promote that matches nothing                                         intake match stage, the cycle after the pin register
-fragment for a slot that is not filling, or during the restart hold  scatter register in the bank channel
+fragment for a slot that is not filling, or during the restart hold  scatter input register beside the banks
 AHB access to an unmapped address                                    ``ahb_registers`` address decode
 counter read while clk_core is in reset                              ``ahb_registers``, from ``core_reset_ahb``
 ===================================================================  ====================================================
@@ -457,8 +546,45 @@ point. Any message that a state does not expect is an error. The pipeline
 model follows the pick loop, the candidate pipeline, the channel buffer and
 slot allocation cycle by cycle, with the stamps near the age guard. Both
 check ownership of ids and slots, that every beat is sent once with the
-data of its page, the order of grants, and freedom from deadlock. A
-counterexample becomes a bench test and a row of the design review.
+data of its page, the order of grants, and freedom from deadlock. They found
+three faults, each fixed as described above: a re-read slot completing on
+its kept bitmap (M1), ``fill_last`` sent before the re-read had arrived (M2),
+and a deadlock when a die took another entry ahead of the owner of a kept
+slot (M3). Each counterexample becomes a bench test and a row of the design
+review.
+
+Verification
+------------
+
+The self-checking testbench (``canberra_fs_tb``) drives the ports from
+models of the hub, the flash back end and an AHB-Lite manager, and checks
+every command, fill beat, counter and register read against the reference
+model (``canberra_fs_ref``). A run is chosen with ``+test=NAME``, and every
+run ends by checking the counters against the model. The sign-off bench runs
+are:
+
+================  ===============================================================================================================================
+run               what it covers
+================  ===============================================================================================================================
+``workload``      a command burst over all 64 dies (at least 0.9 commands per cycle), then sustained traffic with pages returned back to back, at
+                  least 0.95 fill beats per cycle, reported as the fill rate and used for the power activity
+``interleaved``   pages of all channels returned interleaved, reporting the interleaved fill rate
+``promote``       the promote latency, promotes at every point of a miss's life, waited-on entries first, and a promote before its request
+``reset_core``    ``core_rst_n`` alone in mid-traffic, accesses waiting at the ports for its end, the restart hold, the programmed READ_TIME in use
+``reset_fl``      ``fl_rst_n`` alone in mid-traffic with pages partly arrived and partly sent, the re-read pages and the restart hold
+``reset_ahb``     ``hresetn`` alone in mid-traffic, a register read in the first hclk cycle after it, traffic going on
+``backpressure``  low ``fill_ready``, ``cmd_ready`` and fragment rates, scatter and drain meeting on one bank pair
+``errors``        every error case and its counter, and reserved request bits ignored
+``registers``     reset values, unmapped addresses, READ_TIME of 1, counter reads while the counters move, writes to counter addresses
+``same_die``      back-to-back misses at one die with ids reused at once, request bursts into one queue SRAM, the age guard and order at its edge
+``random``        ``+seed=1``, two rounds of six phases on successive seeds, with random traffic, port rates, back-end order and ENABLE
+``test_modes``    capture inputs moving in mission mode, one capture in each domain, and shift with no output moving between scan_clk edges
+================  ===============================================================================================================================
+
+The model counterexamples M1 to M3 and the abort case of the slot table are
+covered by ``reset_fl``, which will gain a directed case for each. A
+four-state simulation checks that no control output is unknown after reset,
+including ``fill_last``.
 
 Floorplan
 ---------
@@ -525,7 +651,7 @@ quantity                               derivation                               
 fill throughput                        32 B x 0.9 GHz                                            28.8 GB/s
 fragment port capacity                 32 B x 1.0 GHz                                            32 GB/s
 interleaved drain bound                8 x 128 beats per (1,024 + 128) cycles = 1,024/1,152      0.89 beats per cycle, 25.6 GB/s
-outstanding misses                     8 channels x 8 dies x 8 (or 4) entries                    512 (or 256)
+outstanding misses                     8 channels x 8 dies x 4 (or 8) entries                    256 (or 512)
 data-out latency allowed at full rate  8 slots x 128 cycles, less 128 fill and 128 drain cycles  about 768 cycles
 macro area                             2 x 16.72 x 42 + 8 x 16.72 x 84 + 4 x 8.36 x 28           13,577 um2
 core at 54%                            (18,000 + 13,577) / 0.54, at 2:1                          58,500 um2, about 342 x 171 um
@@ -535,7 +661,7 @@ clk_fl port, inside                    1,000 - 400 - 30                         
 AHB port, inside                       2,500 - 1,100 - 75                                        1,325 ps
 SRAM read                              218 ps x 1.1, then one register                           240 ps of 1,081 ps
 insertion delay                        350 - 90 (controller) - about 50 (last stage)             about 210 ps for trunk and branches
-age guard                              124 + 3 requests in flight                                newest stamp at most 127 ahead, below 128
+age guard                              123 + 4 requests still to be stamped                      newest stamp at most 127 ahead, below 128
 IR drop                                2% x 0.7 V                                                14 mV per rail
 macro power                            8 x 3 + 2 x 1.5 + 4 x 1 mW                                31 mW
 promote latency                        see below                                                 7 of 8 cycles
@@ -560,12 +686,16 @@ less the 5% derate, to reach the register in the bank channel, and the
 drain and scatter buses each spend a full cycle between their two
 registers.
 
-The age guard counts from the newest stamp. When the distance reaches 124,
-three more requests can still be stamped: the one accepted under the
-registered ``req_ready``, the one in the pin register and the one in the
-write buffer. The newest stamp is then at most 127 ahead of the oldest, and
-modulo-256 order stays exact. A guard of 125 would allow 128, which is
-ambiguous.
+The age guard counts from the stamp that the next entry will take. In the
+cycle in which that distance first reaches 124, the newest entry is 123
+ahead of the oldest. ``age_block`` is set at the end of that cycle and
+``req_ready`` falls one edge later, so four more requests can still be
+stamped: the two accepted in that cycle and the next, the one in the pin
+register and the one in the write buffer. The buffer holds at most one
+request while ``req_ready`` is high, and its head must be written in that
+cycle for a second request to be accepted. The newest stamp is then at most
+127 ahead of the oldest, and modulo-256 order stays exact. A guard of 125
+would allow 128, which is ambiguous.
 
 The IR budget of 14 mV per rail is the block's share, measured from its M8
 and M9 pins at the workload's power.
