@@ -343,7 +343,7 @@ Requests meeting on one resource
    * - scatter write and drain read on one bank pair in one cycle
      - the scatter write proceeds and the drain reads a beat from another pair or waits; no beat is lost or repeated
    * - a request write and a command read on one queue memory in one cycle
-     - the read proceeds, and the write waits in a one-entry buffer; ``req_ready`` falls while the buffer is full
+     - the read proceeds, and the write waits in a two-entry buffer; ``req_ready`` falls while the buffer cannot take the requests still in flight
    * - two dies wanting the last free slot
      - the data-out with the higher class in the command order takes it, then the round-robin order
    * - a fragment for a slot that is not filling
@@ -360,6 +360,8 @@ ahead of that channel's oldest live entry. ``promote_ready`` is low only
 while clk_core is in reset. ``frag_ready`` is low while the fragment FIFO is
 nearly full and while either clk_fl or clk_core is in reset. Low ``fill_ready``
 and ``cmd_ready`` stall the fill and command ports with no loss.
+``ahb_hreadyout`` is low while the register logic is in reset, which lasts
+two hclk cycles past the rise of ``hresetn``.
 
 Resets
 ------
@@ -472,8 +474,9 @@ The counters are 32 bits, wrap, and are cleared only by ``core_rst_n``. The
 settings reach clk_core through a toggle handshake, started after every write
 to CONTROL, READ_TIME or QUIET_TIME and whenever either side leaves reset. A
 setting written on the bus is in use in clk_core at most 32 cycles later.
-Array reads and data-outs count when issued, that is when the command
-enters the command register.
+Array reads and data-outs count when the command unit selects them. A
+command that ``fl_rst_n`` flushes before it reaches ``cmd_data`` is still
+counted.
 
 Test
 ----
