@@ -53,7 +53,7 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/parasitics.tcl
 # routing layers: signals up to M7, supply on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY    = 0.60
@@ -64,6 +64,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                          -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL      = $(HOOK_DIR)/pre_cts.tcl
 export POST_CTS_TCL     = $(HOOK_DIR)/post_cts.tcl
 

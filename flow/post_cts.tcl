@@ -1,5 +1,5 @@
 # every net of a clock's tree, and those among them that drive registers;
-# the walk passes the controllers' gate and mux and any clone of them
+# the walk passes the controllers' gate and mux
 proc clock_tree_nets { port } {
   set nets [dict create]
   set leaves {}
@@ -39,12 +39,35 @@ proc centre { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# memory clock pins join the nearest leaf net of their own register tree
+proc new_clock_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_clock_buffer { name master x y input output } {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+set db [ord::get_db]
 set block [ord::get_db_block]
+set_dont_touch [get_cells $::clock_cells]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
+
+# memory clock pins on buffers of their own
+# A memory clock pin (25 fF) loads a leaf net like 40 flops. Each pin gets
+# its own buffer, fed from the net that feeds the nearest leaf buffer, so the
+# memory is clocked with the registers around it and no leaf net slows down.
 set trees [dict create]
 foreach port {clk_core clk_fl hclk} {
   dict set trees $port [clock_tree_nets $port]
 }
+set index 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -57,23 +80,188 @@ foreach entry $::memory_clock_pins {
       continue
     }
     foreach net $leaves {
-      foreach driver [$net getITerms] {
-        if { [$driver getIoType] != "OUTPUT" } {
-          continue
-        }
-        lassign [centre [[$driver getInst] getBBox]] x y
-        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-        if { $best_distance == {} || $distance < $best_distance } {
-          set best $net
-          set best_distance $distance
-        }
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      lassign [centre [[$driver getInst] getBBox]] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best_distance == {} || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
       }
     }
   }
-  $iterm connect $best
-  puts [format "memory clock %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-    [$best getName] [expr { $best_distance == {} ? 0 : $best_distance / 1000.0 }]]
+  set feed {}
+  set driver [$best getFirstOutput]
+  if { $driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  if { $feed == {} } {
+    $iterm connect $best
+    puts "memory clock $inst_name/$pin_name on [$best getName]"
+    continue
+  }
+  set net [new_clock_net clknet_memory_$index]
+  new_clock_buffer clkbuf_memory_$index $buffer_master $pin_x $pin_y $feed $net
+  $iterm connect $net
+  puts [format "memory clock %s/%s on clkbuf_memory_%d, fed from %s beside %s, %.1f um away" \
+    $inst_name $pin_name $index [$feed getName] [[$driver getInst] getName] [expr { $best_distance / 1000.0 }]]
+  incr index
 }
+
+# insertion delay to the target
+# The registers behind each gate are brought to the mean insertion delay of
+# the specification by a chain of buffers ahead of the tree's root buffer,
+# and the controller flops by a chain from the clock pin. The test inputs are
+# held low meanwhile, so scan_clk does not mix in, and the derates are off.
+set insertion_target 350.0
+
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property [sta::find_pin $pin] arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+proc delay_chain { name input loads pins target master x y } {
+  set chain {}
+  set arrival [mean_arrival $pins]
+  while { $arrival < $target && [llength $chain] < 40 } {
+    set net [new_clock_net clknet_${name}_[llength $chain]]
+    if { $chain == {} } {
+      foreach iterm $loads {
+        $iterm connect $net
+      }
+    } else {
+      [[lindex $chain 0] findITerm A] connect $net
+    }
+    set buffer [new_clock_buffer clkbuf_${name}_[llength $chain] $master $x $y $input $net]
+    set chain [linsert $chain 0 $buffer]
+    set arrival [mean_arrival $pins]
+  }
+
+  # The new nets have no wire estimate yet, so the chain above reads early.
+  # With the wires estimated, buffers come off its head while that brings
+  # the mean nearer the target.
+  estimate_parasitics -placement
+  set arrival [mean_arrival $pins]
+  while { [llength $chain] > 0 } {
+    set head [lindex $chain 0]
+    set head_name [$head getName]
+    set net [[$head findITerm Y] getNet]
+    set net_name [$net getName]
+    set followers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        lappend followers $iterm
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    set shorter [mean_arrival $pins]
+    if { abs($shorter - $target) < abs($arrival - $target) } {
+      set chain [lrange $chain 1 end]
+      set arrival $shorter
+      continue
+    }
+    set net [new_clock_net $net_name]
+    foreach iterm $followers {
+      $iterm connect $net
+    }
+    new_clock_buffer $head_name $master $x $y $input $net
+    estimate_parasitics -placement
+    break
+  }
+  puts [format "%s: %d buffers, mean arrival %.1f ps against %.1f ps" $name [llength $chain] $arrival $target]
+}
+
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+unset_timing_derate
+estimate_parasitics -placement
+foreach port {clk_core clk_fl} {
+  set registers {}
+  foreach net [lindex [dict get $trees $port] 1] {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm getIoType] == "INPUT" && [$master isSequential] && ![regexp {^ICG} [$master getName]] } {
+        lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+
+  # root net behind the gate and mux
+  set root [[$block findBTerm $port] getNet]
+  set next $root
+  while { $next != {} } {
+    set root $next
+    set next {}
+    foreach iterm [$root getITerms] {
+      if { [$iterm getIoType] == "INPUT" && [[$iterm getInst] getName] in $::clock_cells } {
+        set next [[[$iterm getInst] getFirstOutput] getNet]
+      }
+    }
+  }
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      lappend loads $iterm
+    }
+  }
+  lassign [centre [[[$root getFirstOutput] getInst] getBBox]] root_x root_y
+  delay_chain root_$port $root $loads $registers $insertion_target \
+    [$db findMaster BUFx8_ASAP7_75t_SL] $root_x $root_y
+
+  # The H-tree reaches a leaf beside the clock pins from the far end of its
+  # region, so such a leaf comes out late. It is fed from the root through a
+  # chain of its own when it misses the mean by more than a quarter window.
+  set mean [mean_arrival $registers]
+  foreach net [lindex [dict get $trees $port] 1] {
+    set leaf [[$net getFirstOutput] getInst]
+    lassign [centre [$leaf getBBox]] x y
+    if { ![regexp {^BUF} [[$leaf getMaster] getName]] || abs($x - $root_x) + abs($y - $root_y) > 25000 } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm getIoType] == "INPUT" && [$master isSequential] && ![regexp {^ICG} [$master getName]] } {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if { [llength $pins] == 0 || [mean_arrival $pins] < $mean + 20.0 } {
+      continue
+    }
+    set input [$leaf findITerm A]
+    $input connect $root
+    delay_chain feed_[$leaf getName] $root [list $input] $pins $mean \
+      [$db findMaster BUFx4_ASAP7_75t_SL] $x $y
+  }
+
+  # controller flops
+  set target [mean_arrival $registers]
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  set pins {}
+  foreach entry $::controller_clock_pins {
+    lassign $entry entry_port inst_name pin_name
+    if { $entry_port == $port } {
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      $iterm connect $port_net
+      lappend loads $iterm
+      lappend pins $inst_name/$pin_name
+      lassign [centre [$iterm getBBox]] x y
+    }
+  }
+  delay_chain controller_$port $port_net $loads $pins $target \
+    [$db findMaster BUFx4_ASAP7_75t_SL] $x $y
+}
+unset_case_analysis [get_ports {scan_mode scan_en}]
+
 estimate_parasitics -placement
 repair_clock_nets
 
