@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run of the flow that decided something, with the slow-corner figures
+of clk_core (the binding clock) at the last stage it reached. Slack is in
+ps, area in um2 of standard cells (macros are 13,577 um2 more). Each run
+has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+   * - r01
+     - cell count at 8 and 4 entries per die
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 91,444 / 64,645
+   * - r02
+     - first full placement, first tree
+     - placement
+     - -60.6
+     - -2,253.5
+     - -15.3
+     -
+     -
+     - 91,614
+   * - r02
+     -
+     - clock tree
+     - +1.1
+     - 0
+     - +9.9
+     -
+     -
+     - 99,031
+   * - r02
+     -
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0
+     - 100,862
+   * - r03
+     - clock tree to 350 ps (fixed clock cells, own branches)
+     - clock tree
+     - +0.5
+     - 0
+     - +8.5
+     -
+     -
+     - 97,044
+   * - r04
+     - RTL with the model fixes, r03 tree
+     - placement
+     - -37.1
+     - -1,643.4
+     - -15.5
+     -
+     -
+     -
+   * - r04
+     -
+     - clock tree
+     - +0.4
+     - 0
+     - +8.8
+     -
+     -
+     -
