@@ -113,77 +113,208 @@ reason = "counter snapshot held on clk_core from its capture until the next requ
 
 # power
 # The feed points stand for the bumps over the block. VDD bumps sit on a 50 um
-# grid from (25, 25) and VSS bumps on a 50 um grid from (0, 50), so that
-# neighbouring bumps of the two rails are 35 um apart. Each 16 um pad feeds the
-# M9 strap of its net that runs beneath it, or the nearest one, at five points
-# 4 um apart. The straps are those of the power grid, 21.6 um apart per net.
+# grid from (25, 25) and VSS bumps on a 50 um grid from (50, 50). Each 16 um
+# pad feeds the nearest M9 strap of its net at five points 3 um apart. The
+# straps are those of the power grid, 21.6 um apart per net.
 [power]
 workload = "test=workload"
+# feed points written by scripts/feed_points.tcl from the routed grid
 sources.VDD = [
-  ["M9", 33.90, 17.00], ["M9", 33.90, 21.00], ["M9", 33.90, 25.00], ["M9", 33.90, 29.00],
-  ["M9", 33.90, 33.00], ["M9", 33.90, 67.00], ["M9", 33.90, 71.00], ["M9", 33.90, 75.00],
-  ["M9", 33.90, 79.00], ["M9", 33.90, 83.00], ["M9", 33.90, 117.00], ["M9", 33.90, 121.00],
-  ["M9", 33.90, 125.00], ["M9", 33.90, 129.00], ["M9", 33.90, 133.00], ["M9", 33.90, 167.00],
-  ["M9", 33.90, 171.00], ["M9", 33.90, 175.00], ["M9", 33.90, 177.16], ["M9", 77.10, 17.00],
-  ["M9", 77.10, 21.00], ["M9", 77.10, 25.00], ["M9", 77.10, 29.00], ["M9", 77.10, 33.00],
-  ["M9", 77.10, 67.00], ["M9", 77.10, 71.00], ["M9", 77.10, 75.00], ["M9", 77.10, 79.00],
-  ["M9", 77.10, 83.00], ["M9", 77.10, 117.00], ["M9", 77.10, 121.00], ["M9", 77.10, 125.00],
-  ["M9", 77.10, 129.00], ["M9", 77.10, 133.00], ["M9", 77.10, 167.00], ["M9", 77.10, 171.00],
-  ["M9", 77.10, 175.00], ["M9", 77.10, 177.16], ["M9", 120.30, 17.00], ["M9", 120.30, 21.00],
-  ["M9", 120.30, 25.00], ["M9", 120.30, 29.00], ["M9", 120.30, 33.00], ["M9", 120.30, 67.00],
-  ["M9", 120.30, 71.00], ["M9", 120.30, 75.00], ["M9", 120.30, 79.00], ["M9", 120.30, 83.00],
-  ["M9", 120.30, 117.00], ["M9", 120.30, 121.00], ["M9", 120.30, 125.00], ["M9", 120.30, 129.00],
-  ["M9", 120.30, 133.00], ["M9", 120.30, 167.00], ["M9", 120.30, 171.00], ["M9", 120.30, 175.00],
-  ["M9", 120.30, 177.16], ["M9", 185.10, 17.00], ["M9", 185.10, 21.00], ["M9", 185.10, 25.00],
-  ["M9", 185.10, 29.00], ["M9", 185.10, 33.00], ["M9", 185.10, 67.00], ["M9", 185.10, 71.00],
-  ["M9", 185.10, 75.00], ["M9", 185.10, 79.00], ["M9", 185.10, 83.00], ["M9", 185.10, 117.00],
-  ["M9", 185.10, 121.00], ["M9", 185.10, 125.00], ["M9", 185.10, 129.00], ["M9", 185.10, 133.00],
-  ["M9", 185.10, 167.00], ["M9", 185.10, 171.00], ["M9", 185.10, 175.00], ["M9", 185.10, 177.16],
-  ["M9", 228.30, 17.00], ["M9", 228.30, 21.00], ["M9", 228.30, 25.00], ["M9", 228.30, 29.00],
-  ["M9", 228.30, 33.00], ["M9", 228.30, 67.00], ["M9", 228.30, 71.00], ["M9", 228.30, 75.00],
-  ["M9", 228.30, 79.00], ["M9", 228.30, 83.00], ["M9", 228.30, 117.00], ["M9", 228.30, 121.00],
-  ["M9", 228.30, 125.00], ["M9", 228.30, 129.00], ["M9", 228.30, 133.00], ["M9", 228.30, 167.00],
-  ["M9", 228.30, 171.00], ["M9", 228.30, 175.00], ["M9", 228.30, 177.16], ["M9", 271.50, 17.00],
-  ["M9", 271.50, 21.00], ["M9", 271.50, 25.00], ["M9", 271.50, 29.00], ["M9", 271.50, 33.00],
-  ["M9", 271.50, 67.00], ["M9", 271.50, 71.00], ["M9", 271.50, 75.00], ["M9", 271.50, 79.00],
-  ["M9", 271.50, 83.00], ["M9", 271.50, 117.00], ["M9", 271.50, 121.00], ["M9", 271.50, 125.00],
-  ["M9", 271.50, 129.00], ["M9", 271.50, 133.00], ["M9", 271.50, 167.00], ["M9", 271.50, 171.00],
-  ["M9", 271.50, 175.00], ["M9", 271.50, 177.16], ["M9", 314.70, 17.00], ["M9", 314.70, 21.00],
-  ["M9", 314.70, 25.00], ["M9", 314.70, 29.00], ["M9", 314.70, 33.00], ["M9", 314.70, 67.00],
-  ["M9", 314.70, 71.00], ["M9", 314.70, 75.00], ["M9", 314.70, 79.00], ["M9", 314.70, 83.00],
-  ["M9", 314.70, 117.00], ["M9", 314.70, 121.00], ["M9", 314.70, 125.00], ["M9", 314.70, 129.00],
-  ["M9", 314.70, 133.00], ["M9", 314.70, 167.00], ["M9", 314.70, 171.00], ["M9", 314.70, 175.00],
-  ["M9", 314.70, 177.16],
+  ["M9", 33.36, 19.00],
+  ["M9", 33.36, 22.00],
+  ["M9", 33.36, 25.00],
+  ["M9", 33.36, 28.00],
+  ["M9", 33.36, 31.00],
+  ["M9", 33.36, 69.00],
+  ["M9", 33.36, 72.00],
+  ["M9", 33.36, 75.00],
+  ["M9", 33.36, 78.00],
+  ["M9", 33.36, 81.00],
+  ["M9", 33.36, 119.00],
+  ["M9", 33.36, 122.00],
+  ["M9", 33.36, 125.00],
+  ["M9", 33.36, 128.00],
+  ["M9", 33.36, 131.00],
+  ["M9", 76.56, 19.00],
+  ["M9", 76.56, 22.00],
+  ["M9", 76.56, 25.00],
+  ["M9", 76.56, 28.00],
+  ["M9", 76.56, 31.00],
+  ["M9", 76.56, 69.00],
+  ["M9", 76.56, 72.00],
+  ["M9", 76.56, 75.00],
+  ["M9", 76.56, 78.00],
+  ["M9", 76.56, 81.00],
+  ["M9", 76.56, 119.00],
+  ["M9", 76.56, 122.00],
+  ["M9", 76.56, 125.00],
+  ["M9", 76.56, 128.00],
+  ["M9", 76.56, 131.00],
+  ["M9", 119.76, 19.00],
+  ["M9", 119.76, 22.00],
+  ["M9", 119.76, 25.00],
+  ["M9", 119.76, 28.00],
+  ["M9", 119.76, 31.00],
+  ["M9", 119.76, 69.00],
+  ["M9", 119.76, 72.00],
+  ["M9", 119.76, 75.00],
+  ["M9", 119.76, 78.00],
+  ["M9", 119.76, 81.00],
+  ["M9", 119.76, 119.00],
+  ["M9", 119.76, 122.00],
+  ["M9", 119.76, 125.00],
+  ["M9", 119.76, 128.00],
+  ["M9", 119.76, 131.00],
+  ["M9", 184.56, 19.00],
+  ["M9", 184.56, 22.00],
+  ["M9", 184.56, 25.00],
+  ["M9", 184.56, 28.00],
+  ["M9", 184.56, 31.00],
+  ["M9", 184.56, 69.00],
+  ["M9", 184.56, 72.00],
+  ["M9", 184.56, 75.00],
+  ["M9", 184.56, 78.00],
+  ["M9", 184.56, 81.00],
+  ["M9", 184.56, 119.00],
+  ["M9", 184.56, 122.00],
+  ["M9", 184.56, 125.00],
+  ["M9", 184.56, 128.00],
+  ["M9", 184.56, 131.00],
+  ["M9", 227.76, 19.00],
+  ["M9", 227.76, 22.00],
+  ["M9", 227.76, 25.00],
+  ["M9", 227.76, 28.00],
+  ["M9", 227.76, 31.00],
+  ["M9", 227.76, 69.00],
+  ["M9", 227.76, 72.00],
+  ["M9", 227.76, 75.00],
+  ["M9", 227.76, 78.00],
+  ["M9", 227.76, 81.00],
+  ["M9", 227.76, 119.00],
+  ["M9", 227.76, 122.00],
+  ["M9", 227.76, 125.00],
+  ["M9", 227.76, 128.00],
+  ["M9", 227.76, 131.00],
+  ["M9", 270.96, 19.00],
+  ["M9", 270.96, 22.00],
+  ["M9", 270.96, 25.00],
+  ["M9", 270.96, 28.00],
+  ["M9", 270.96, 31.00],
+  ["M9", 270.96, 69.00],
+  ["M9", 270.96, 72.00],
+  ["M9", 270.96, 75.00],
+  ["M9", 270.96, 78.00],
+  ["M9", 270.96, 81.00],
+  ["M9", 270.96, 119.00],
+  ["M9", 270.96, 122.00],
+  ["M9", 270.96, 125.00],
+  ["M9", 270.96, 128.00],
+  ["M9", 270.96, 131.00],
+  ["M9", 314.16, 19.00],
+  ["M9", 314.16, 22.00],
+  ["M9", 314.16, 25.00],
+  ["M9", 314.16, 28.00],
+  ["M9", 314.16, 31.00],
+  ["M9", 314.16, 69.00],
+  ["M9", 314.16, 72.00],
+  ["M9", 314.16, 75.00],
+  ["M9", 314.16, 78.00],
+  ["M9", 314.16, 81.00],
+  ["M9", 314.16, 119.00],
+  ["M9", 314.16, 122.00],
+  ["M9", 314.16, 125.00],
+  ["M9", 314.16, 128.00],
+  ["M9", 314.16, 131.00]
 ]
 sources.VSS = [
-  ["M9", 8.70, 42.00], ["M9", 8.70, 46.00], ["M9", 8.70, 50.00], ["M9", 8.70, 54.00],
-  ["M9", 8.70, 58.00], ["M9", 8.70, 92.00], ["M9", 8.70, 96.00], ["M9", 8.70, 100.00],
-  ["M9", 8.70, 104.00], ["M9", 8.70, 108.00], ["M9", 8.70, 142.00], ["M9", 8.70, 146.00],
-  ["M9", 8.70, 150.00], ["M9", 8.70, 154.00], ["M9", 8.70, 158.00], ["M9", 51.90, 42.00],
-  ["M9", 51.90, 46.00], ["M9", 51.90, 50.00], ["M9", 51.90, 54.00], ["M9", 51.90, 58.00],
-  ["M9", 51.90, 92.00], ["M9", 51.90, 96.00], ["M9", 51.90, 100.00], ["M9", 51.90, 104.00],
-  ["M9", 51.90, 108.00], ["M9", 51.90, 142.00], ["M9", 51.90, 146.00], ["M9", 51.90, 150.00],
-  ["M9", 51.90, 154.00], ["M9", 51.90, 158.00], ["M9", 95.10, 42.00], ["M9", 95.10, 46.00],
-  ["M9", 95.10, 50.00], ["M9", 95.10, 54.00], ["M9", 95.10, 58.00], ["M9", 95.10, 92.00],
-  ["M9", 95.10, 96.00], ["M9", 95.10, 100.00], ["M9", 95.10, 104.00], ["M9", 95.10, 108.00],
-  ["M9", 95.10, 142.00], ["M9", 95.10, 146.00], ["M9", 95.10, 150.00], ["M9", 95.10, 154.00],
-  ["M9", 95.10, 158.00], ["M9", 159.90, 42.00], ["M9", 159.90, 46.00], ["M9", 159.90, 50.00],
-  ["M9", 159.90, 54.00], ["M9", 159.90, 58.00], ["M9", 159.90, 92.00], ["M9", 159.90, 96.00],
-  ["M9", 159.90, 100.00], ["M9", 159.90, 104.00], ["M9", 159.90, 108.00], ["M9", 159.90, 142.00],
-  ["M9", 159.90, 146.00], ["M9", 159.90, 150.00], ["M9", 159.90, 154.00], ["M9", 159.90, 158.00],
-  ["M9", 203.10, 42.00], ["M9", 203.10, 46.00], ["M9", 203.10, 50.00], ["M9", 203.10, 54.00],
-  ["M9", 203.10, 58.00], ["M9", 203.10, 92.00], ["M9", 203.10, 96.00], ["M9", 203.10, 100.00],
-  ["M9", 203.10, 104.00], ["M9", 203.10, 108.00], ["M9", 203.10, 142.00], ["M9", 203.10, 146.00],
-  ["M9", 203.10, 150.00], ["M9", 203.10, 154.00], ["M9", 203.10, 158.00], ["M9", 246.30, 42.00],
-  ["M9", 246.30, 46.00], ["M9", 246.30, 50.00], ["M9", 246.30, 54.00], ["M9", 246.30, 58.00],
-  ["M9", 246.30, 92.00], ["M9", 246.30, 96.00], ["M9", 246.30, 100.00], ["M9", 246.30, 104.00],
-  ["M9", 246.30, 108.00], ["M9", 246.30, 142.00], ["M9", 246.30, 146.00], ["M9", 246.30, 150.00],
-  ["M9", 246.30, 154.00], ["M9", 246.30, 158.00], ["M9", 289.50, 42.00], ["M9", 289.50, 46.00],
-  ["M9", 289.50, 50.00], ["M9", 289.50, 54.00], ["M9", 289.50, 58.00], ["M9", 289.50, 92.00],
-  ["M9", 289.50, 96.00], ["M9", 289.50, 100.00], ["M9", 289.50, 104.00], ["M9", 289.50, 108.00],
-  ["M9", 289.50, 142.00], ["M9", 289.50, 146.00], ["M9", 289.50, 150.00], ["M9", 289.50, 154.00],
-  ["M9", 289.50, 158.00], ["M9", 332.70, 42.00], ["M9", 332.70, 46.00], ["M9", 332.70, 50.00],
-  ["M9", 332.70, 54.00], ["M9", 332.70, 58.00], ["M9", 332.70, 92.00], ["M9", 332.70, 96.00],
-  ["M9", 332.70, 100.00], ["M9", 332.70, 104.00], ["M9", 332.70, 108.00], ["M9", 332.70, 142.00],
-  ["M9", 332.70, 146.00], ["M9", 332.70, 150.00], ["M9", 332.70, 154.00], ["M9", 332.70, 158.00],
+  ["M9", 51.36, 44.00],
+  ["M9", 51.36, 47.00],
+  ["M9", 51.36, 50.00],
+  ["M9", 51.36, 53.00],
+  ["M9", 51.36, 56.00],
+  ["M9", 51.36, 94.00],
+  ["M9", 51.36, 97.00],
+  ["M9", 51.36, 100.00],
+  ["M9", 51.36, 103.00],
+  ["M9", 51.36, 106.00],
+  ["M9", 51.36, 144.00],
+  ["M9", 51.36, 147.00],
+  ["M9", 51.36, 150.00],
+  ["M9", 51.36, 153.00],
+  ["M9", 51.36, 156.00],
+  ["M9", 94.56, 44.00],
+  ["M9", 94.56, 47.00],
+  ["M9", 94.56, 50.00],
+  ["M9", 94.56, 53.00],
+  ["M9", 94.56, 56.00],
+  ["M9", 94.56, 94.00],
+  ["M9", 94.56, 97.00],
+  ["M9", 94.56, 100.00],
+  ["M9", 94.56, 103.00],
+  ["M9", 94.56, 106.00],
+  ["M9", 94.56, 144.00],
+  ["M9", 94.56, 147.00],
+  ["M9", 94.56, 150.00],
+  ["M9", 94.56, 153.00],
+  ["M9", 94.56, 156.00],
+  ["M9", 159.36, 44.00],
+  ["M9", 159.36, 47.00],
+  ["M9", 159.36, 50.00],
+  ["M9", 159.36, 53.00],
+  ["M9", 159.36, 56.00],
+  ["M9", 159.36, 94.00],
+  ["M9", 159.36, 97.00],
+  ["M9", 159.36, 100.00],
+  ["M9", 159.36, 103.00],
+  ["M9", 159.36, 106.00],
+  ["M9", 159.36, 144.00],
+  ["M9", 159.36, 147.00],
+  ["M9", 159.36, 150.00],
+  ["M9", 159.36, 153.00],
+  ["M9", 159.36, 156.00],
+  ["M9", 202.56, 44.00],
+  ["M9", 202.56, 47.00],
+  ["M9", 202.56, 50.00],
+  ["M9", 202.56, 53.00],
+  ["M9", 202.56, 56.00],
+  ["M9", 202.56, 94.00],
+  ["M9", 202.56, 97.00],
+  ["M9", 202.56, 100.00],
+  ["M9", 202.56, 103.00],
+  ["M9", 202.56, 106.00],
+  ["M9", 202.56, 144.00],
+  ["M9", 202.56, 147.00],
+  ["M9", 202.56, 150.00],
+  ["M9", 202.56, 153.00],
+  ["M9", 202.56, 156.00],
+  ["M9", 245.76, 44.00],
+  ["M9", 245.76, 47.00],
+  ["M9", 245.76, 50.00],
+  ["M9", 245.76, 53.00],
+  ["M9", 245.76, 56.00],
+  ["M9", 245.76, 94.00],
+  ["M9", 245.76, 97.00],
+  ["M9", 245.76, 100.00],
+  ["M9", 245.76, 103.00],
+  ["M9", 245.76, 106.00],
+  ["M9", 245.76, 144.00],
+  ["M9", 245.76, 147.00],
+  ["M9", 245.76, 150.00],
+  ["M9", 245.76, 153.00],
+  ["M9", 245.76, 156.00],
+  ["M9", 310.56, 44.00],
+  ["M9", 310.56, 47.00],
+  ["M9", 310.56, 50.00],
+  ["M9", 310.56, 53.00],
+  ["M9", 310.56, 56.00],
+  ["M9", 310.56, 94.00],
+  ["M9", 310.56, 97.00],
+  ["M9", 310.56, 100.00],
+  ["M9", 310.56, 103.00],
+  ["M9", 310.56, 106.00],
+  ["M9", 310.56, 144.00],
+  ["M9", 310.56, 147.00],
+  ["M9", 310.56, 150.00],
+  ["M9", 310.56, 153.00],
+  ["M9", 310.56, 156.00]
 ]
