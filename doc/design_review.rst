@@ -5,7 +5,7 @@ The plan of Canberra-FS was reviewed against its requirements before design
 work, by reviewers who had no part in it. Each finding below is a failing
 case worked through the plan, and each was fixed in the plan before the
 specification was written. R1 to R16 come from the review of the plan. R17
-to R20 come from the review of the changes to reset and capture that
+to R20 come from a second review of the plan, on reset and capture, that
 followed, and their chosen behaviour is stated in the Canberra-FS interface.
 M1 to M3 are the counterexamples of the protocol models. R21 was found while
 fixing M1, and R22 by the four-state reset simulation. Each of these five
@@ -119,7 +119,7 @@ was fixed in the RTL.
      - One ``scan_trigger`` pulsing both fast domains captures crossings at speed at an arbitrary phase. Scan-out then differs between runs, while timing sign-off, which states that those paths are not captured at speed, passes.
      - serious
      - A static input ``scan_domain`` selects the one controller that responds to a trigger. The other fast domain and scan_clk receive no pulse.
-     - pulse check on the netlist (two pulses in the selected domain, none in the other), capture-mode constraints
+     - bench run test_modes (exactly two pulses in the selected domain, none in the other), pulse check on the netlist, capture-mode constraints
    * - M1
      - A die's data-out has written beat 0 of slot 0 when ``fl_rst_n`` comes. The entry is granted again and its page is read again into slot 0. Beat 1 arrives, the kept bitmap is full, the slot completes, the die goes IDLE and the entry is freed, and the repeated beat 0 then arrives for a slot whose die is not transferring.
      - serious

@@ -259,6 +259,19 @@ package canberra_fs_ref;
       end
     endfunction
 
+    // an aborted miss whose slot keeps part of its page
+    function bit owns_kept_slot(int id);
+      return in_use[id] && rearmed[id] && slot_of[id] >= 0 && !page_complete(id);
+    endfunction
+
+    // after fl_rst_n the owner of a kept slot goes before every other entry of its die
+    function void check_kept_slot_first(int id, int die);
+      for (int other = 0; other < IDS; other++) begin
+        if (other != id && other[8:3] == die && owns_kept_slot(other))
+          fail($sformatf("array read of id %0d passes id %0d, which owns a kept slot", id, other));
+      end
+    endfunction
+
     // returns 1 for a data-out, with the slot in slot_number
     function bit on_command(int cycle, logic [63:0] command, int read_time_floor, output int slot_number);
       logic [1:0] opcode;
@@ -280,7 +293,10 @@ package canberra_fs_ref;
           fail($sformatf("second array read for id %0d", id));
         if (die_owner[die] >= 0 && die_owner[die] != id && in_use[die_owner[die]] && !page_complete(die_owner[die]))
           fail($sformatf("array read for id %0d while its die still serves id %0d", id, die_owner[die]));
-        check_die_order(cycle, id, die);
+        if (!owns_kept_slot(id)) begin
+          check_kept_slot_first(id, die);
+          check_die_order(cycle, id, die);
+        end
         die_owner[die] = id;
         die_page_valid[die] = 1;
         die_data_out_done[die] = 0;

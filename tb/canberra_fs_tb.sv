@@ -285,6 +285,12 @@ module canberra_fs_tb;
   logic [8:0] fill_log [$];
   bit         fill_log_last [$];
 
+  // an id that the hub requests again in the cycle after its fill_last
+  int         reuse_id = -1;
+  int         reuse_last_cycle = -1;
+  int         reuse_accept_cycle = -1;
+  bit         reuse_reread = 1'b0;
+
   // port counts of the last 64 cycles, for counter reads while the counters move
   longint     count_history [COUNTERS][64];
 
@@ -323,6 +329,11 @@ module canberra_fs_tb;
   real         backend_latency = 10.0;
   int          withhold_a = -1;
   int          withhold_b = -1;
+  int          fragment_stop = BEATS;
+  int          backend_rotation = 0;
+  real         old_job_resume = 0.0;
+  int          old_window_start = -1;
+  int          old_window_end = -1;
   int          stray_slot [$];
   int          stray_offset [$];
   bit          fragment_fire = 1'b0;
@@ -347,6 +358,7 @@ module canberra_fs_tb;
     case (job_order[index])
       0: return step;
       1: return (step * job_stride[index] + job_base[index]) % BEATS;
+      3: return (step + job_base[index]) % BEATS;
       default: return ((step % 32) << 2) | (step / 32);
     endcase
   endfunction
@@ -373,6 +385,28 @@ module canberra_fs_tb;
     return total;
   endfunction
 
+  // a data-out of the current generation with fragments still to come
+  function automatic bit open_job(int id);
+    for (int index = 0; index < job_serial.size(); index++) begin
+      if (job_generation[index] == generation && job_id[index] == id) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit open_die_job(int die);
+    for (int index = 0; index < job_serial.size(); index++) begin
+      if (job_generation[index] == generation && job_id[index] / 8 == die) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int open_job_serial(int id);
+    for (int index = 0; index < job_serial.size(); index++) begin
+      if (job_generation[index] == generation && job_id[index] == id) return job_serial[index];
+    end
+    return -1;
+  endfunction
+
   function automatic void add_job(int id, int slot);
     job_count++;
     job_serial.push_back(job_count);
@@ -384,6 +418,7 @@ module canberra_fs_tb;
     job_next.push_back(0);
     job_stride.push_back(int'(draw(random_flash) % 64) * 2 + 1);
     job_base.push_back(int'(draw(random_flash) % 128));
+    if (backend_order == 3) job_base[job_base.size() - 1] = backend_rotation;
     job_order.push_back(backend_order);
   endfunction
 
@@ -504,6 +539,7 @@ module canberra_fs_tb;
       if (outcome == REQUEST_ACCEPTED) begin
         channel_accepted[req_data[8:6]]++;
         last_request_cycle[req_data[8:0]] = core_cycle;
+        if (reuse_last_cycle >= 0 && reuse_accept_cycle < 0 && int'(req_data[8:0]) == reuse_id) reuse_accept_cycle = core_cycle;
       end
     end
     if (promote_fire) begin
@@ -518,6 +554,8 @@ module canberra_fs_tb;
         add_job(int'(cmd_data[8:0]), slot);
       end
       else if (cmd_data[63:62] == OP_ARRAY_READ) begin
+        if (open_die_job(int'(cmd_data[8:3])))
+          bench_fail($sformatf("array read for id %0d while a data-out of its die still has fragments to come", cmd_data[8:0]));
         array_reads_total++;
         array_read_log.push_back(cmd_data[8:0]);
         array_read_log_cycle.push_back(core_cycle);
@@ -527,8 +565,15 @@ module canberra_fs_tb;
       fill_beats_total++;
       fill_log.push_back(fill_id);
       fill_log_last.push_back(fill_last);
+      if (fill_last && open_job(int'(fill_id)))
+        bench_fail($sformatf("fill_last of id %0d while its data-out still has fragments to come", fill_id));
+      if (fill_last && int'(fill_id) == reuse_id && reuse_last_cycle < 0) begin
+        reuse_last_cycle = core_cycle;
+        reuse_reread = model.data_out_cycle[fill_id] > fl_reset_cycle;
+      end
       model.on_fill(core_cycle, fill_id, fill_offset, fill_data, fill_last);
       if (fill_last) hub_busy[fill_id] = 1'b0;
+      if (fill_last && reuse_last_cycle == core_cycle) push_request(reuse_id);
     end
     for (int index = 0; index < COUNTERS; index++) count_history[index][core_cycle % 64] = model.low[index];
     if (model.error != "") bench_fail(model.error);
@@ -635,6 +680,8 @@ module canberra_fs_tb;
 
   function automatic bit job_eligible(int index);
     if (job_start[index] > $realtime) return 1'b0;
+    if (job_next[index] >= fragment_stop) return 1'b0;
+    if (job_generation[index] != generation && $realtime < old_job_resume) return 1'b0;
     if ((job_id[index] == withhold_a || job_id[index] == withhold_b) && job_next[index] == BEATS - 1) return 1'b0;
     return 1'b1;
   endfunction
@@ -676,6 +723,9 @@ module canberra_fs_tb;
     frag_offset = 7'(job_offset(choice));
     frag_data = beat_data(job_row[choice], frag_offset);
     presented_serial = job_serial[choice];
+
+    // the back end has lost its page registers, so an old data-out returns stale data
+    if (job_generation[choice] != generation && core_rst_n && fl_rst_n) frag_data = ~frag_data;
   endtask
 
   // AHB-Lite manager
@@ -1000,6 +1050,7 @@ module canberra_fs_tb;
     for (int id = 0; id < IDS; id++) hub_busy[id] = 1'b0;
     generation++;
     old_job_deadline = 1.0e12;
+    old_job_resume = old_window_end >= 0 ? 1.0e12 : 0.0;
     count_old_fragments = 1'b0;
     reader_done = !read_counter_during;
     wait_cycles(5);
@@ -1028,7 +1079,7 @@ module canberra_fs_tb;
     last_reset_cycle = core_cycle;
     first_command_after_reset = -1;
     count_old_fragments = 1'b1;
-    old_job_deadline = $realtime + (read_time_set / 2) * core_period;
+    open_old_window();
 
     // the clk_core copy holds the defaults until the first settings transfer lands
     read_time_floor_value = read_time_set < 512 ? read_time_set : 512;
@@ -1045,6 +1096,19 @@ module canberra_fs_tb;
     join_none
   endtask
 
+  // Pages of commands issued before a reset return up to half the read time
+  // after it ends, or within a window set in cycles after the end.
+  function automatic void open_old_window();
+    if (old_window_end >= 0) begin
+      old_job_resume = $realtime + old_window_start * core_period;
+      old_job_deadline = $realtime + old_window_end * core_period;
+    end
+    else begin
+      old_job_resume = 0.0;
+      old_job_deadline = $realtime + (read_time_set / 2) * core_period;
+    end
+  endfunction
+
   task automatic pulse_flash_reset(int core_cycles);
     @(posedge clk_core);
     #(SETTLE + 0.2);
@@ -1057,6 +1121,7 @@ module canberra_fs_tb;
     model.high[COUNT_FRAGMENT_DROP] += recent_fragment_time.size();
     generation++;
     old_job_deadline = 1.0e12;
+    old_job_resume = old_window_end >= 0 ? 1.0e12 : 0.0;
     count_old_fragments = 1'b0;
     wait_cycles(core_cycles);
     @(posedge clk_core);
@@ -1067,7 +1132,7 @@ module canberra_fs_tb;
     last_reset_cycle = core_cycle;
     first_command_after_reset = -1;
     count_old_fragments = 1'b1;
-    old_job_deadline = $realtime + (read_time_set / 2) * core_period;
+    open_old_window();
   endtask
 
   // restart hold: no command before the read time, and none before the fragment port is quiet
@@ -1462,9 +1527,36 @@ module canberra_fs_tb;
     wait_idle(6000);
     $display("old fragments after the reset: %0d", old_fragments_counted);
     check_counters();
+
+    // a long read time, and old pages still returning after it has passed
+    backend_mode = 1;
+    fragment_percent = 50;
+    traffic(24, 3, 10);
+    wait_cycles(600);
+    hub_auto = 1'b0;
+    program_timing(2000, 64);
+    old_window_start = read_time_set - 64;
+    old_window_end = read_time_set + quiet_time_set / 2;
+    pulse_core_reset(16, 1'b0);
+    check_restart_hold(core_release_cycle, 4000);
+    expect_late_old_fragment(core_release_cycle);
+    old_window_end = -1;
+    program_timing(60, 16);
+    fragment_percent = 100;
+    wait_idle(8000);
+    check_counters();
+  endtask
+
+  // the quiet rule is exercised only if old pages return after the read time
+  task automatic expect_late_old_fragment(int release_cycle);
+    if (last_old_fragment_cycle < release_cycle + read_time_set)
+      bench_fail($sformatf("last old fragment %0d cycles after the reset ends, before the read time %0d",
+                           last_old_fragment_cycle - release_cycle, read_time_set));
+    $display("old fragments until %0d cycles after the reset ends", last_old_fragment_cycle - release_cycle);
   endtask
 
   task automatic test_reset_fl();
+    run_limit = 80000;
     start_up();
     backend_mode = 1;
     backend_order = 0;
@@ -1480,6 +1572,184 @@ module canberra_fs_tb;
     wait_idle(8000);
     $display("old fragments after the reset: %0d", old_fragments_counted);
     check_counters();
+
+    abort_partial_page();
+    abort_waited_page();
+    abort_every_slot();
+    abort_last_fragment();
+    check_counters();
+  endtask
+
+  // the hub requests an id again in the cycle after its fill_last
+  function automatic void arm_reuse(int id);
+    reuse_id = id;
+    reuse_last_cycle = -1;
+    reuse_accept_cycle = -1;
+  endfunction
+
+  task automatic expect_reuse(int limit);
+    int waited;
+    longint value;
+    waited = 0;
+    while (reuse_accept_cycle < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail($sformatf("id %0d not requested again after its fill_last", reuse_id));
+    end
+    if (reuse_accept_cycle != reuse_last_cycle + 1)
+      bench_fail($sformatf("request for id %0d accepted %0d cycles after its fill_last", reuse_id, reuse_accept_cycle - reuse_last_cycle));
+    read_counter(COUNT_ERROR_ID_BUSY, value);
+    if (value != model.low[COUNT_ERROR_ID_BUSY])
+      bench_fail($sformatf("request for id %0d in the cycle after its fill_last counted as ERROR_ID_BUSY", reuse_id));
+    reuse_id = -1;
+  endtask
+
+  task automatic wait_fragments(int id, int count, int limit);
+    int waited;
+    waited = 0;
+    while ($countones(model.fragment_sent[id]) < count) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) bench_fail($sformatf("only %0d fragments of id %0d", $countones(model.fragment_sent[id]), id));
+    end
+  endtask
+
+  // Half a page has arrived, and the page read again returns the missing half
+  // first. The kept bitmap is then full while half the data-out is still to
+  // come, and neither the entry nor the die may be freed before it has.
+  task automatic abort_partial_page();
+    int owner;
+    int queued;
+    owner = make_id(4, 2, 0);
+    queued = make_id(4, 2, 1);
+    backend_mode = 0;
+    backend_order = 0;
+    fragment_stop = BEATS / 2;
+    push_request(owner);
+    wait_data_out(owner, 500);
+    wait_fragments(owner, BEATS / 2, 500);
+    push_request(queued);
+    wait_until_accepted(50);
+    wait_cycles(20);
+    backend_order = 3;
+    backend_rotation = BEATS / 2;
+    fragment_stop = BEATS;
+    arm_reuse(owner);
+    pulse_flash_reset(12);
+    check_restart_hold(fl_release_cycle, 2000);
+    expect_reuse(2000);
+    if (!reuse_reread) bench_fail($sformatf("id %0d completes without its page read again", owner));
+    wait_idle(4000);
+    backend_order = 0;
+  endtask
+
+  // A waited-on page has sent half its beats, and the page read again returns
+  // the unsent half first. The slot then holds every beat while half the
+  // data-out is still to come, and fill_last must wait for it.
+  task automatic abort_waited_page();
+    int owner;
+    owner = make_id(2, 5, 1);
+    backend_mode = 0;
+    backend_order = 0;
+    fragment_stop = BEATS / 2;
+    push_request(owner, 1'b1);
+    wait_data_out(owner, 500);
+    while (model.beats[owner] < BEATS / 2) begin
+      wait_cycles(1);
+      if (core_cycle - model.data_out_cycle[owner] > 1000) bench_fail($sformatf("waited-on id %0d sends %0d beats", owner, model.beats[owner]));
+    end
+    wait_cycles(20);
+    backend_order = 3;
+    backend_rotation = BEATS / 2;
+    fragment_stop = BEATS;
+    arm_reuse(owner);
+    pulse_flash_reset(12);
+    check_restart_hold(fl_release_cycle, 2000);
+    expect_reuse(2000);
+    if (!reuse_reread) bench_fail($sformatf("id %0d completes without its page read again", owner));
+    wait_idle(4000);
+    backend_order = 0;
+  endtask
+
+  // Every slot is held mid-page by a die of channel 0, each die has more
+  // misses queued, and one of them is promoted during the restart hold. Each
+  // owner must be read again first, or its die takes a miss that then waits
+  // for a slot forever. The hold runs with a long read time, and old pages
+  // keep returning stale data until after it.
+  task automatic abort_every_slot();
+    backend_mode = 0;
+    backend_order = 0;
+    fragment_stop = 10;
+    for (int die = 0; die < DIES; die++) push_request(make_id(0, die, 0));
+    for (int die = 0; die < DIES; die++) wait_data_out(make_id(0, die, 0), 1000);
+    for (int way = 1; way < ENTRIES_PER_DIE; way++) begin
+      for (int die = 0; die < DIES; die++) push_request(make_id(0, die, way));
+    end
+    wait_until_accepted(200);
+    for (int die = 0; die < DIES; die++) wait_fragments(make_id(0, die, 0), 10, 200);
+    program_timing(2000, 64);
+    old_window_start = read_time_set - 64;
+    old_window_end = read_time_set + quiet_time_set / 2;
+    fragment_stop = BEATS;
+    pulse_flash_reset(12);
+    wait_cycles(20);
+    for (int die = 0; die < DIES; die++) promote_queue.push_back(9'(make_id(0, die, 1)));
+    wait_until_accepted(100);
+    check_restart_hold(fl_release_cycle, 4000);
+    expect_late_old_fragment(fl_release_cycle);
+    old_window_end = -1;
+    program_timing(40, 16);
+    wait_idle(20000);
+  endtask
+
+  // The abort is swept across the last fragment of a page, one cycle a step,
+  // so that one step writes that fragment in the first cycle of the abort.
+  // Whether or not the page is read again, it is sent once and its entry is
+  // freed once. The last fragment is held back until the fragment FIFO is
+  // empty, which fixes its delay to the staging slot. The read time is long
+  // enough that a complete page drains during the hold, so an entry left
+  // valid would turn away the request that reuses its id.
+  localparam int ABORT_SWEEP = 8;
+
+  task automatic abort_last_fragment();
+    int id;
+    int serial;
+    int read_again;
+    int complete;
+    id = make_id(1, 6, 2);
+    backend_mode = 0;
+    backend_order = 0;
+    program_timing(200, 16);
+    read_again = 0;
+    complete = 0;
+    push_request(id);
+    for (int delay = 0; delay < ABORT_SWEEP; delay++) begin
+      arm_reuse(id);
+      withhold_a = id;
+      wait_data_out(id, 1000);
+      wait_fragments(id, BEATS - 1, 500);
+      wait_cycles(30);
+      serial = open_job_serial(id);
+      withhold_a = -1;
+      while (job_index(serial) >= 0) @(negedge clk_fl);
+      @(posedge clk_fl);
+      wait_cycles(delay);
+      if (trace) $display("%0d abort", core_cycle + 1);
+      pulse_flash_reset(10);
+      expect_reuse(2000);
+      if (reuse_reread) begin
+        read_again++;
+        $display("abort %0d cycles after the last fragment: page read again", delay + 1);
+      end
+      else begin
+        complete++;
+        $display("abort %0d cycles after the last fragment: page complete", delay + 1);
+      end
+    end
+    wait_idle(2000);
+    program_timing(40, 16);
+    if (read_again == 0 || complete == 0)
+      bench_fail($sformatf("abort sweep reads %0d pages again and completes %0d, so it misses the last fragment", read_again, complete));
   endtask
 
   task automatic test_reset_ahb();
