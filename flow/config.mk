@@ -58,6 +58,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY    = 0.60
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(HOOK_DIR)/pre_detail_place.tcl
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 10

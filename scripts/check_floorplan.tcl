@@ -482,6 +482,27 @@ if { !$placed } {
   }
 }
 
+# supply pins: every cell and macro on a supply net of its kind
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if { $kind ni {POWER GROUND} } continue
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != $kind } {
+      if { $unconnected < 5 } {
+        miss "[$inst getName]/[[$iterm getMTerm] getName] is on no $kind net"
+      }
+      incr unconnected
+    }
+  }
+}
+if { $unconnected == 0 } {
+  pass "every supply pin on a supply net of its kind"
+} elseif { $unconnected > 5 } {
+  miss "[expr { $unconnected - 5 }] more supply pins on no supply net"
+}
+
 if { $misses > 0 } {
   puts "FLOORPLAN CHECK FAILED: $misses misses"
   exit 1
