@@ -20,17 +20,19 @@ open item.
 | fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | bench `test=workload` |
 | fill bandwidth, pages interleaved | recorded | 23.014 GB/s | bench `test=interleaved` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote` |
-| setup, clk_core, slow corner, placed | -55 ps at placement | -60.6 ps (ideal clock), +1.1 ps after the tree | r02 |
-| setup, clk_fl, slow corner, placed | -50 ps at placement | +114.3 ps | r02 |
-| setup, hclk, slow corner, placed | met | +782.5 ps | r02 |
-| insertion delay, clk_core / clk_fl | 350 ps mean | 412.8 / 411.4 ps | r02 (`scripts/check_clock_tree.tcl`) |
-| skew, clk_core / clk_fl | 80 ps | 92.3 / 39.7 ps | r02 |
-| utilization of the core | 54% | 52.1% placed, 53.7% after the tree | r02 |
-| SLVT share of cells | 35% | 7.6% | r02 |
-| scan chains | 16, within 5% | 16 of 972 or 973 flops | r02 (`scripts/check_scan.sh`) |
-| cells | about 50,000 | 92,562 synthesized | r02 |
+| placed setup, clk_core, slow corner | -55 ps | -37.1 ps | r04 placement |
+| placed setup, clk_fl, slow corner | -50 ps | +149.8 ps | r04 placement |
+| placed setup, hclk, slow corner | met | +763.3 ps | r04 placement |
+| setup after the tree, clk_core | 0 | +0.4 ps, hold +8.8 ps | r04 clock tree |
+| insertion delay, clk_core / clk_fl | 350 ps | 354.4 / 366.4 ps | r04 clock tree, estimated wires |
+| skew, clk_core / clk_fl | 80 ps | 52.5 / 39.7 ps | r04 clock tree, estimated wires |
+| global route overflow | 0 | 0 | r04 |
+| utilization of the core | 54% | 52.1% placed | r02 |
+| SLVT share of cells | 35% | 6.6% | r03 |
+| scan chains | 16, within 5% | 16 of 988 or 989 flops | r04 placement (`scripts/check_floorplan.tcl`) |
+| cells | about 50,000 | 95,463 synthesized, 99,579 after the tree | r04 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 17 | `signoff --only mutants` |
-| coverage, lines and branches | 90% | passes | `signoff --only coverage` |
+| coverage, lines / branches | 90% | 98.97% / 98.77% | `signoff --only coverage` |
 
 ## Use
 
