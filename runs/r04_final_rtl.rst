@@ -32,3 +32,42 @@ at 36%) and the repair there added 325 hold buffers. The first detailed
 routing of this database was stopped by the kernel at 34.7 GB while a
 sign-off run and a CI rehearsal shared the machine, and was started again
 alone.
+
+Detailed routing ended with no violation after five optimization passes
+(37,726 markers after the first). Sign-off ran on the routed database in four
+parts with ``--only`` (timing, layout and logic checks, decks, and the
+netlist checks), each in its own folder, because a whole run could not end
+within the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, structure, crossings, placement, grid, macros, routing, power
+     - pass (99,942 placed cells, 53.97% of the core, 119.7 mW on the workload)
+   * - equiv, gatesim, lvs, parasitics, corners
+     - pass
+   * - slack
+     - setup -22.4 ps in func and capture at SS (108 endpoints, TNS -754 ps, worst ``u_intake.promote_pin_id[1]`` to ``u_intake.count_error_promote``); hold on ``ahb_hrdata`` in shift, -14.4 ps SS, -26.2 ps TT, -34.3 ps FF
+   * - electrical
+     - 12 pins over the 320 ps slew limit at SS, worst 340.2 ps
+   * - ir
+     - VDD 3.18%, VSS 5.40% at the fragment FIFO macros, limit 2%
+   * - rtl
+     - 366 of 15,241 register next states differ in the die queues' candidate-way registers from free start states, while equiv and gatesim pass
+   * - goals
+     - not judged in these parts, since the bench ran elsewhere (28.803 GB/s)
+
+The setup misses are 22 ps on paths that the placed database met with the
+estimated wires, and the hold misses are on outputs that the implementation
+SDC times against hclk, not against scan_clk as shift does. Both call for
+one ECO round on the routed database (repair_design, setup and hold repair,
+incremental routing), which has not been run. The IR drop sits at the
+north-east FIFO macros, which lie outside the last M8 strap pair.
+
+The project's own checks on the routed database: ``scripts/check_clock_tree.tcl``
+passes at both corners with estimated wires (clk_core 354.4 ps mean and
+52.5 ps skew at SS, 223.4 ps and 40.6 ps at FF; clk_fl 366.4 ps and 39.7 ps,
+228.1 ps and 28.0 ps), and ``scripts/check_pulses.sh`` passes on the final
+netlist. The clock tree was not measured on extracted parasitics.

@@ -81,3 +81,12 @@ has a record beside this table.
      -
      -
      -
+   * - r04
+     -
+     - detailed route, sign-off parts
+     - -22.4
+     - -754
+     - -34.3 (shift output)
+     - 0
+     - 0
+     - 99,942

@@ -12,8 +12,10 @@ hooks.
 ![layout](runs/layout.png)
 
 The block is **not signed off**. The table gives each target with the best
-measured figure and the run that measured it; `signoff/pending` lists every
-open item.
+measured figure and the run that measured it. The r04 figures come from the
+RTL of commit `d69e463` and the flow of commit `a9c0396`. `signoff/pending`
+lists every open item with its figure. The RTL is frozen at commit `d69e463`:
+a later RTL change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,13 +28,37 @@ open item.
 | setup after the tree, clk_core | 0 | +0.4 ps, hold +8.8 ps | r04 clock tree |
 | insertion delay, clk_core / clk_fl | 350 ps | 354.4 / 366.4 ps | r04 clock tree, estimated wires |
 | skew, clk_core / clk_fl | 80 ps | 52.5 / 39.7 ps | r04 clock tree, estimated wires |
-| global route overflow | 0 | 0 | r04 |
-| utilization of the core | 54% | 52.1% placed | r02 |
+| global route overflow, router markers | 0, 0 | 0, 0 | r04 |
+| routed setup, SS, func and capture | 0 | -22.4 ps, 108 endpoints | r04 sign-off |
+| routed hold, every mode and corner | 0 | -34.3 ps on `ahb_hrdata` in shift at FF, others met | r04 sign-off |
+| slew | 320 ps | 12 pins up to 340.2 ps | r04 sign-off |
+| static IR drop per rail | 2% | VDD 3.18%, VSS 5.40% | r04 sign-off |
+| LVS, routing, grid, equivalence, gate simulation | pass | pass | r04 sign-off |
+| utilization of the core | 54% | 53.97% routed (core 321.30 x 160.65 um) | r04 sign-off |
 | SLVT share of cells | 35% | 6.6% | r03 |
 | scan chains | 16, within 5% | 16 of 988 or 989 flops | r04 placement (`scripts/check_floorplan.tcl`) |
-| cells | about 50,000 | 95,463 synthesized, 99,579 after the tree | r04 |
+| cells | about 50,000 | 95,463 synthesized, 99,942 placed after routing | r04 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 17 | `signoff --only mutants` |
 | coverage, lines / branches | 90% | 98.97% / 98.77% | `signoff --only coverage` |
+
+## Status
+
+Closed: the specification, interface and review table; both protocol models;
+the RTL at full size; the testbench (twelve runs, coverage and mutants
+passing); the three-mode constraints; the flow to a routed database and GDS
+with no router marker; LVS, grid, placement, equivalence and gate-level
+simulation on the routed block; the insertion-delay, pulse, scan and
+floorplan checks.
+
+Open, each with its figure in `signoff/pending`: routed setup (-22.4 ps) and
+shift-mode output hold (-34.3 ps) and 12 slew misses, which wait for an ECO
+round on the routed database that has not been written yet; static IR drop at
+the north-east FIFO macros, which needs grid straps over them; the `rtl`
+check's register mismatch in the die queues, whose cause is not found; and
+the die outline, which is 325.62 x 164.97 um around a 2:1 core. The sign-off
+of r04 ran in four `--only` parts, so no single whole run has given a
+verdict, and DRC had not finished when the figures above were taken. The
+block is about 100,000 instances against the 50,000 estimated.
 
 ## Use
 
