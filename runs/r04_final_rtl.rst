@@ -52,6 +52,10 @@ within the session.
      - setup -22.4 ps in func and capture at SS (108 endpoints, TNS -754 ps, worst ``u_intake.promote_pin_id[1]`` to ``u_intake.count_error_promote``); hold on ``ahb_hrdata`` in shift, -14.4 ps SS, -26.2 ps TT, -34.3 ps FF
    * - electrical
      - 12 pins over the 320 ps slew limit at SS, worst 340.2 ps
+   * - sdc, constrained, exceptions
+     - pass
+   * - clocks
+     - one hclk clock pin (``u_core_reset_ahb.u_sync.meta``) at 100.1 ps slew at TT, limit 60 ps
    * - ir
      - VDD 3.18%, VSS 5.40% at the fragment FIFO macros, limit 2%
    * - rtl
@@ -70,4 +74,7 @@ The project's own checks on the routed database: ``scripts/check_clock_tree.tcl`
 passes at both corners with estimated wires (clk_core 354.4 ps mean and
 52.5 ps skew at SS, 223.4 ps and 40.6 ps at FF; clk_fl 366.4 ps and 39.7 ps,
 228.1 ps and 28.0 ps), and ``scripts/check_pulses.sh`` passes on the final
-netlist. The clock tree was not measured on extracted parasitics.
+netlist, ``scripts/check_scan.sh`` flushes all 16 chains of the final
+netlist (988 or 989 flops each), and ``scripts/check_reset_x.sh`` finds no
+control output unknown after reset. The clock tree was not measured on
+extracted parasitics.

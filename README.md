@@ -31,12 +31,14 @@ a later RTL change needs a reason from a report, a review or a failing test.
 | global route overflow, router markers | 0, 0 | 0, 0 | r04 |
 | routed setup, SS, func and capture | 0 | -22.4 ps, 108 endpoints | r04 sign-off |
 | routed hold, every mode and corner | 0 | -34.3 ps on `ahb_hrdata` in shift at FF, others met | r04 sign-off |
-| slew | 320 ps | 12 pins up to 340.2 ps | r04 sign-off |
+| slew | 320 ps, clock pins 60 ps at TT | 12 pins up to 340.2 ps; one hclk clock pin at 100.1 ps | r04 sign-off |
 | static IR drop per rail | 2% | VDD 3.18%, VSS 5.40% | r04 sign-off |
-| LVS, routing, grid, equivalence, gate simulation | pass | pass | r04 sign-off |
+| LVS, routing, grid, equivalence, gate simulation, crossings, constraints | pass | pass | r04 sign-off |
 | utilization of the core | 54% | 53.97% routed (core 321.30 x 160.65 um) | r04 sign-off |
 | SLVT share of cells | 35% | 6.6% | r03 |
-| scan chains | 16, within 5% | 16 of 988 or 989 flops | r04 placement (`scripts/check_floorplan.tcl`) |
+| scan chains | 16, within 5% | 16 of 988 or 989 flops, all flushed | r04 final netlist (`scripts/check_scan.sh`) |
+| capture pulses per trigger | 2 in the selected domain | 2, none in the other | r04 final netlist (`scripts/check_pulses.sh`) |
+| control outputs known after reset | all | all 24 bits | `scripts/check_reset_x.sh` |
 | cells | about 50,000 | 95,463 synthesized, 99,942 placed after routing | r04 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 17 | `signoff --only mutants` |
 | coverage, lines / branches | 90% | 98.97% / 98.77% | `signoff --only coverage` |
@@ -52,7 +54,8 @@ floorplan checks.
 
 Open, each with its figure in `signoff/pending`: routed setup (-22.4 ps) and
 shift-mode output hold (-34.3 ps) and 12 slew misses, which wait for an ECO
-round on the routed database that has not been written yet; static IR drop at
+round on the routed database that has not been written yet; one hclk clock
+pin over the clock slew limit; static IR drop at
 the north-east FIFO macros, which needs grid straps over them; the `rtl`
 check's register mismatch in the die queues, whose cause is not found; and
 the die outline, which is 325.62 x 164.97 um around a 2:1 core. The sign-off
