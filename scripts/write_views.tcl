@@ -11,7 +11,8 @@ file mkdir $views
 set corner_tag [dict get {slow SS fast FF} $corner]
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_2*.lib*]
+    # the kit ships a second, newer SIMPLE file at FF; the flow reads the first
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_2*.lib*]] 0]
   }
   read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib]
 }

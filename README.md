@@ -74,7 +74,8 @@ mutants), the flow through global placement, `signoff --early` on the placed
 database and the floorplan check. `make signoff` builds everything from a
 clean checkout to GDS and runs the whole sign-off and the project's own
 checks. `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
-netlist, SPEF, the three mode SDCs and the pin file) under `build/views`.
+netlist, SPEF, the three mode SDCs and the pin file) under `build/views`. They were written from the r04 routed database, where the slow and fast
+Liberty views, LEF, netlist and SPEF all came out of one session each.
 `make model` runs the two Murphi protocol models.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
