@@ -46,7 +46,7 @@ within the session.
      - result
    * - size, structure, crossings, placement, grid, macros, routing, power
      - pass (99,942 placed cells, 53.97% of the core, 119.7 mW on the workload)
-   * - equiv, gatesim, lvs, parasitics, corners
+   * - equiv, gatesim, drc, lvs, parasitics, corners
      - pass
    * - slack
      - setup -22.4 ps in func and capture at SS (108 endpoints, TNS -754 ps, worst ``u_intake.promote_pin_id[1]`` to ``u_intake.count_error_promote``); hold on ``ahb_hrdata`` in shift, -14.4 ps SS, -26.2 ps TT, -34.3 ps FF

@@ -33,7 +33,7 @@ a later RTL change needs a reason from a report, a review or a failing test.
 | routed hold, every mode and corner | 0 | -34.3 ps on `ahb_hrdata` in shift at FF, others met | r04 sign-off |
 | slew | 320 ps, clock pins 60 ps at TT | 12 pins up to 340.2 ps; one hclk clock pin at 100.1 ps | r04 sign-off |
 | static IR drop per rail | 2% | VDD 3.18%, VSS 5.40% | r04 sign-off |
-| LVS, routing, grid, equivalence, gate simulation, crossings, constraints | pass | pass | r04 sign-off |
+| DRC, LVS, routing, grid, equivalence, gate simulation, crossings, constraints | pass | pass | r04 sign-off |
 | utilization of the core | 54% | 53.97% routed (core 321.30 x 160.65 um) | r04 sign-off |
 | SLVT share of cells | 35% | 6.6% | r03 |
 | scan chains | 16, within 5% | 16 of 988 or 989 flops, all flushed | r04 final netlist (`scripts/check_scan.sh`) |
@@ -60,7 +60,7 @@ the north-east FIFO macros, which needs grid straps over them; the `rtl`
 check's register mismatch in the die queues, whose cause is not found; and
 the die outline, which is 325.62 x 164.97 um around a 2:1 core. The sign-off
 of r04 ran in four `--only` parts, so no single whole run has given a
-verdict, and DRC had not finished when the figures above were taken. The
+verdict. The
 block is about 100,000 instances against the 50,000 estimated.
 
 ## Use
