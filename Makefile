@@ -26,8 +26,8 @@ model:
 clean:
 	rm -rf build/flow build/signoff
 
-# hand-off views from the routed database
-FLOW_RESULTS_DIR := build/flow/results/asap7/canberra_fs/base
+# hand-off views from the routed database after its ECO round
+FLOW_RESULTS_DIR := build/flow/results/asap7/canberra_fs/eco
 views: gds
 	VIEW_CORNER=slow FLOW_RESULTS=$(FLOW_RESULTS_DIR) openroad -exit -no_init scripts/write_views.tcl
 	VIEW_CORNER=fast FLOW_RESULTS=$(FLOW_RESULTS_DIR) openroad -exit -no_init scripts/write_views.tcl
@@ -44,8 +44,10 @@ check-scan:
 	scripts/check_scan.sh $(FLOW_RESULTS_DIR)/6_final.v
 
 check-clock-tree:
-	CLOCK_TREE_ODB=$(FLOW_RESULTS_DIR)/6_final.odb openroad -exit -no_init scripts/check_clock_tree.tcl
-	CLOCK_TREE_ODB=$(FLOW_RESULTS_DIR)/6_final.odb CLOCK_TREE_CORNER=fast openroad -exit -no_init scripts/check_clock_tree.tcl
+	CLOCK_TREE_ODB=$(FLOW_RESULTS_DIR)/6_final.odb CLOCK_TREE_SPEF=$(FLOW_RESULTS_DIR)/6_final.spef \
+	  openroad -exit -no_init scripts/check_clock_tree.tcl
+	CLOCK_TREE_ODB=$(FLOW_RESULTS_DIR)/6_final.odb CLOCK_TREE_SPEF=$(FLOW_RESULTS_DIR)/6_final.spef \
+	  CLOCK_TREE_CORNER=fast openroad -exit -no_init scripts/check_clock_tree.tcl
 
 own-checks: check-reset-x check-pulses check-scan check-clock-tree check-floorplan
 

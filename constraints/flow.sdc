@@ -51,6 +51,16 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# In shift every register runs on scan_clk, and the tester also drives and
+# strobes the functional ports against it. Only the hold side is given here:
+# it makes the registers that launch port paths meet hold against the scan
+# clock's mean arrival, while a -max budget would also tighten the reset
+# bounds below, which end at the same outputs.
+set inputs [concat $core_inputs $fragment_inputs $bus_inputs]
+set outputs [concat $core_outputs $fragment_outputs $bus_outputs]
+set_input_delay {*}$outside -min 0 -add_delay $inputs
+set_output_delay {*}$outside -min 0 -add_delay $outputs
+
 # The resets are asynchronous at the pins. The mission-mode bound of the
 # clk_fl period is kept here for the test-mode bypass too, which is the
 # tighter of the two.

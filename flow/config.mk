@@ -29,13 +29,17 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ASAP7_USE_VT     = LVT RVT SLVT
 
 # synthesis
+# State machines keep their RTL encoding and memories are mapped to flops
+# first, so every register of the netlist keeps its RTL name for the
+# register-level comparison with the RTL.
 export ADDER_MAP_FILE   =
-export SYNTH_ARGS       = -noabc
+export SYNTH_ARGS       = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(HOOK_DIR)/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 0
 
-# floorplan, sized for 54% of the core from the first synthesis
-export CORE_WIDTH      ?= 321.30
-export CORE_HEIGHT     ?= 160.65
+# floorplan: a 2:1 die whose core held 54% of the routed cells and macros
+export CORE_WIDTH      ?= 323.46
+export CORE_HEIGHT     ?= 159.57
 export CORE_OFFSET      = 2.16
 export DIE_AREA         = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_OFFSET)" | bc) \
                           $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_OFFSET)" | bc)
@@ -61,8 +65,10 @@ export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(HOOK_DIR)/pre_detail_place.tcl
 
 # clock tree and repair
+# routing cost r04 22 ps of setup slack at the slow corner, so the repairs
+# after the tree and at global route keep 25 ps in hand
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
@@ -73,3 +79,7 @@ export POST_CTS_TCL     = $(HOOK_DIR)/post_cts.tcl
 # run control: fixed thread count, so repeated runs agree
 export NUM_CORES        = 8
 export SKIP_REPORT_METRICS = 1
+
+# ECO round on the routed database
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 10

@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/canberra_fs/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/canberra_fs/eco
 
 # DFFHQx4 has no scan twin; the platform sets its own list, so this one goes
 # on the command line
@@ -12,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds
+.PHONY: synth floorplan place cts route eco final gds
 .PHONY: place-timing cts-timing place-image
 
 synth:
@@ -30,11 +31,27 @@ cts:
 route:
 	$(ORFS) route
 
-final:
-	$(ORFS) finish
+# The ECO round reads the routed database and writes its own variant, from
+# which the finish steps and the GDS are made.
+eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/config.mk constraints/flow.sdc constraints/common.sdc
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$<
+	test -f $@
+
+final: eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish
 
 gds: final
-	$(ORFS) gds
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 place-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_timing

@@ -66,11 +66,11 @@ set core_right [$core xMax]
 set core_top [$core yMax]
 
 # outline: 2:1, long edge north
-set ratio [expr { double([$core dx]) / [$core dy] }]
-if { abs($ratio - 2.0) <= 0.01 } {
-  pass [format "core %.2f x %.2f um, ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
+set ratio [expr { double([$die dx]) / [$die dy] }]
+if { abs($ratio - 2.0) <= 0.001 } {
+  pass [format "die %.2f x %.2f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
 } else {
-  miss [format "core ratio %.3f, wanted 2:1 with the long edge north" $ratio]
+  miss [format "die %.2f x %.2f um, ratio %.4f, wanted 2:1 with the long edge north" [um [$die dx]] [um [$die dy]] $ratio]
 }
 
 # utilization: cells, taps and macros over the core. The band is 2 points

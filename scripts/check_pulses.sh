@@ -2,7 +2,7 @@
 # clock controllers in the netlist: functional clock, scan_clk, and two capture pulses
 # usage: scripts/check_pulses.sh [NETLIST]
 set -euo pipefail
-results=build/flow/results/asap7/canberra_fs/base
+results=build/flow/results/asap7/canberra_fs/eco
 netlist=${1:-$results/6_final.v}
 if [ -z "${1:-}" ] && [ ! -f "$netlist" ]; then
   netlist=$results/1_2_yosys.v

@@ -2,7 +2,7 @@
 # signoff/canberra_fs.toml: each rail has bumps on a 50 um grid (VSS offset
 # by half a pitch), and each bump's 16 um pad feeds the nearest M9 strap of
 # its net at five points under the pad
-#   FEED_ODB=build/flow/results/asap7/canberra_fs/base/6_final.odb openroad -exit -no_init scripts/feed_points.tcl
+#   FEED_ODB=build/flow/results/asap7/canberra_fs/eco/6_final.odb openroad -exit -no_init scripts/feed_points.tcl
 read_db $::env(FEED_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]

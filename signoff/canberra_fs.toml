@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/canberra_fs/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/canberra_fs/base/6_final.odb"
-gds = "build/flow/results/asap7/canberra_fs/base/6_final.gds"
+odb = "build/flow/results/asap7/canberra_fs/eco/6_final.odb"
+gds = "build/flow/results/asap7/canberra_fs/eco/6_final.gds"
 
 # modes
 [[mode]]
