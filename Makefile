@@ -53,5 +53,5 @@ own-checks: check-reset-x check-pulses check-scan check-clock-tree check-floorpl
 
 # whole sign-off from a clean checkout: layout, views, the command and the own checks
 signoff: views
-	signoff run $(CONFIG) --out build/signoff/canberra_fs; status=$$?; \
+	signoff run $(CONFIG) --record --out build/signoff/canberra_fs; status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status

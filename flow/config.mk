@@ -75,6 +75,7 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -dont_use_d
                           -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL      = $(HOOK_DIR)/pre_cts.tcl
 export POST_CTS_TCL     = $(HOOK_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/pre_global_route.tcl
 
 # run control: fixed thread count, so repeated runs agree
 export NUM_CORES        = 8

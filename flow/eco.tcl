@@ -32,8 +32,14 @@ proc timing_summary { stage } {
   foreach corner {slow fast} {
     set figures {}
     foreach delay {max min} {
-      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-      lappend figures [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "none" }]
+      set worst none
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if { $worst eq "none" || $slack < $worst } {
+          set worst $slack
+        }
+      }
+      lappend figures $worst
     }
     puts [format "eco %s: %s worst setup slack %s ps, worst hold slack %s ps" $stage $corner {*}$figures]
   }
@@ -87,17 +93,13 @@ global_route -start_incremental
 # A register far out on a long leaf net sees a slow clock edge. Such a pin
 # gets a buffer of its own beside it, fed from the same leaf net.
 set clock_slew_target 70.0
-set clock_buffer [get_lib_cells */BUFx4_ASAP7_75t_SL]
+set clock_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0]
 set index 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if { ![sta::is_clock_pin $pin] } {
-    continue
-  }
+foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if { $slew eq "" || $slew <= $clock_slew_target } {
     continue
   }
-  set cell [get_cells -of_objects $pin]
   puts [format "eco clock pin %s: slew %.1f ps" [get_full_name $pin] $slew]
   insert_buffer -load_pins $pin -buffer_cell $clock_buffer \
     -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index

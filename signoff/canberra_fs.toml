@@ -115,26 +115,26 @@ reason = "counter snapshot held on clk_core from its capture until the next requ
 # The feed points stand for the bumps over the block. VDD bumps sit on a 50 um
 # grid from (25, 25) and VSS bumps on a 50 um grid from (50, 50). Each 16 um
 # pad feeds the nearest M9 strap of its net at five points 3 um apart. The
-# straps are those of the power grid, 21.6 um apart per net.
+# straps are those of the power grid, 7.2 um apart per net.
 [power]
 workload = "test=workload"
 # feed points written by scripts/feed_points.tcl from the routed grid
 sources.VDD = [
-  ["M9", 33.36, 19.00],
-  ["M9", 33.36, 22.00],
-  ["M9", 33.36, 25.00],
-  ["M9", 33.36, 28.00],
-  ["M9", 33.36, 31.00],
-  ["M9", 33.36, 69.00],
-  ["M9", 33.36, 72.00],
-  ["M9", 33.36, 75.00],
-  ["M9", 33.36, 78.00],
-  ["M9", 33.36, 81.00],
-  ["M9", 33.36, 119.00],
-  ["M9", 33.36, 122.00],
-  ["M9", 33.36, 125.00],
-  ["M9", 33.36, 128.00],
-  ["M9", 33.36, 131.00],
+  ["M9", 26.16, 19.00],
+  ["M9", 26.16, 22.00],
+  ["M9", 26.16, 25.00],
+  ["M9", 26.16, 28.00],
+  ["M9", 26.16, 31.00],
+  ["M9", 26.16, 69.00],
+  ["M9", 26.16, 72.00],
+  ["M9", 26.16, 75.00],
+  ["M9", 26.16, 78.00],
+  ["M9", 26.16, 81.00],
+  ["M9", 26.16, 119.00],
+  ["M9", 26.16, 122.00],
+  ["M9", 26.16, 125.00],
+  ["M9", 26.16, 128.00],
+  ["M9", 26.16, 131.00],
   ["M9", 76.56, 19.00],
   ["M9", 76.56, 22.00],
   ["M9", 76.56, 25.00],
@@ -150,36 +150,36 @@ sources.VDD = [
   ["M9", 76.56, 125.00],
   ["M9", 76.56, 128.00],
   ["M9", 76.56, 131.00],
-  ["M9", 119.76, 19.00],
-  ["M9", 119.76, 22.00],
-  ["M9", 119.76, 25.00],
-  ["M9", 119.76, 28.00],
-  ["M9", 119.76, 31.00],
-  ["M9", 119.76, 69.00],
-  ["M9", 119.76, 72.00],
-  ["M9", 119.76, 75.00],
-  ["M9", 119.76, 78.00],
-  ["M9", 119.76, 81.00],
-  ["M9", 119.76, 119.00],
-  ["M9", 119.76, 122.00],
-  ["M9", 119.76, 125.00],
-  ["M9", 119.76, 128.00],
-  ["M9", 119.76, 131.00],
-  ["M9", 184.56, 19.00],
-  ["M9", 184.56, 22.00],
-  ["M9", 184.56, 25.00],
-  ["M9", 184.56, 28.00],
-  ["M9", 184.56, 31.00],
-  ["M9", 184.56, 69.00],
-  ["M9", 184.56, 72.00],
-  ["M9", 184.56, 75.00],
-  ["M9", 184.56, 78.00],
-  ["M9", 184.56, 81.00],
-  ["M9", 184.56, 119.00],
-  ["M9", 184.56, 122.00],
-  ["M9", 184.56, 125.00],
-  ["M9", 184.56, 128.00],
-  ["M9", 184.56, 131.00],
+  ["M9", 126.96, 19.00],
+  ["M9", 126.96, 22.00],
+  ["M9", 126.96, 25.00],
+  ["M9", 126.96, 28.00],
+  ["M9", 126.96, 31.00],
+  ["M9", 126.96, 69.00],
+  ["M9", 126.96, 72.00],
+  ["M9", 126.96, 75.00],
+  ["M9", 126.96, 78.00],
+  ["M9", 126.96, 81.00],
+  ["M9", 126.96, 119.00],
+  ["M9", 126.96, 122.00],
+  ["M9", 126.96, 125.00],
+  ["M9", 126.96, 128.00],
+  ["M9", 126.96, 131.00],
+  ["M9", 177.36, 19.00],
+  ["M9", 177.36, 22.00],
+  ["M9", 177.36, 25.00],
+  ["M9", 177.36, 28.00],
+  ["M9", 177.36, 31.00],
+  ["M9", 177.36, 69.00],
+  ["M9", 177.36, 72.00],
+  ["M9", 177.36, 75.00],
+  ["M9", 177.36, 78.00],
+  ["M9", 177.36, 81.00],
+  ["M9", 177.36, 119.00],
+  ["M9", 177.36, 122.00],
+  ["M9", 177.36, 125.00],
+  ["M9", 177.36, 128.00],
+  ["M9", 177.36, 131.00],
   ["M9", 227.76, 19.00],
   ["M9", 227.76, 22.00],
   ["M9", 227.76, 25.00],
@@ -195,36 +195,36 @@ sources.VDD = [
   ["M9", 227.76, 125.00],
   ["M9", 227.76, 128.00],
   ["M9", 227.76, 131.00],
-  ["M9", 270.96, 19.00],
-  ["M9", 270.96, 22.00],
-  ["M9", 270.96, 25.00],
-  ["M9", 270.96, 28.00],
-  ["M9", 270.96, 31.00],
-  ["M9", 270.96, 69.00],
-  ["M9", 270.96, 72.00],
-  ["M9", 270.96, 75.00],
-  ["M9", 270.96, 78.00],
-  ["M9", 270.96, 81.00],
-  ["M9", 270.96, 119.00],
-  ["M9", 270.96, 122.00],
-  ["M9", 270.96, 125.00],
-  ["M9", 270.96, 128.00],
-  ["M9", 270.96, 131.00],
-  ["M9", 314.16, 19.00],
-  ["M9", 314.16, 22.00],
-  ["M9", 314.16, 25.00],
-  ["M9", 314.16, 28.00],
-  ["M9", 314.16, 31.00],
-  ["M9", 314.16, 69.00],
-  ["M9", 314.16, 72.00],
-  ["M9", 314.16, 75.00],
-  ["M9", 314.16, 78.00],
-  ["M9", 314.16, 81.00],
-  ["M9", 314.16, 119.00],
-  ["M9", 314.16, 122.00],
-  ["M9", 314.16, 125.00],
-  ["M9", 314.16, 128.00],
-  ["M9", 314.16, 131.00]
+  ["M9", 278.16, 19.00],
+  ["M9", 278.16, 22.00],
+  ["M9", 278.16, 25.00],
+  ["M9", 278.16, 28.00],
+  ["M9", 278.16, 31.00],
+  ["M9", 278.16, 69.00],
+  ["M9", 278.16, 72.00],
+  ["M9", 278.16, 75.00],
+  ["M9", 278.16, 78.00],
+  ["M9", 278.16, 81.00],
+  ["M9", 278.16, 119.00],
+  ["M9", 278.16, 122.00],
+  ["M9", 278.16, 125.00],
+  ["M9", 278.16, 128.00],
+  ["M9", 278.16, 131.00],
+  ["M9", 321.36, 19.00],
+  ["M9", 321.36, 22.00],
+  ["M9", 321.36, 25.00],
+  ["M9", 321.36, 28.00],
+  ["M9", 321.36, 31.00],
+  ["M9", 321.36, 69.00],
+  ["M9", 321.36, 72.00],
+  ["M9", 321.36, 75.00],
+  ["M9", 321.36, 78.00],
+  ["M9", 321.36, 81.00],
+  ["M9", 321.36, 119.00],
+  ["M9", 321.36, 122.00],
+  ["M9", 321.36, 125.00],
+  ["M9", 321.36, 128.00],
+  ["M9", 321.36, 131.00]
 ]
 sources.VSS = [
   ["M9", 51.36, 44.00],
@@ -242,36 +242,36 @@ sources.VSS = [
   ["M9", 51.36, 150.00],
   ["M9", 51.36, 153.00],
   ["M9", 51.36, 156.00],
-  ["M9", 94.56, 44.00],
-  ["M9", 94.56, 47.00],
-  ["M9", 94.56, 50.00],
-  ["M9", 94.56, 53.00],
-  ["M9", 94.56, 56.00],
-  ["M9", 94.56, 94.00],
-  ["M9", 94.56, 97.00],
-  ["M9", 94.56, 100.00],
-  ["M9", 94.56, 103.00],
-  ["M9", 94.56, 106.00],
-  ["M9", 94.56, 144.00],
-  ["M9", 94.56, 147.00],
-  ["M9", 94.56, 150.00],
-  ["M9", 94.56, 153.00],
-  ["M9", 94.56, 156.00],
-  ["M9", 159.36, 44.00],
-  ["M9", 159.36, 47.00],
-  ["M9", 159.36, 50.00],
-  ["M9", 159.36, 53.00],
-  ["M9", 159.36, 56.00],
-  ["M9", 159.36, 94.00],
-  ["M9", 159.36, 97.00],
-  ["M9", 159.36, 100.00],
-  ["M9", 159.36, 103.00],
-  ["M9", 159.36, 106.00],
-  ["M9", 159.36, 144.00],
-  ["M9", 159.36, 147.00],
-  ["M9", 159.36, 150.00],
-  ["M9", 159.36, 153.00],
-  ["M9", 159.36, 156.00],
+  ["M9", 101.76, 44.00],
+  ["M9", 101.76, 47.00],
+  ["M9", 101.76, 50.00],
+  ["M9", 101.76, 53.00],
+  ["M9", 101.76, 56.00],
+  ["M9", 101.76, 94.00],
+  ["M9", 101.76, 97.00],
+  ["M9", 101.76, 100.00],
+  ["M9", 101.76, 103.00],
+  ["M9", 101.76, 106.00],
+  ["M9", 101.76, 144.00],
+  ["M9", 101.76, 147.00],
+  ["M9", 101.76, 150.00],
+  ["M9", 101.76, 153.00],
+  ["M9", 101.76, 156.00],
+  ["M9", 152.16, 44.00],
+  ["M9", 152.16, 47.00],
+  ["M9", 152.16, 50.00],
+  ["M9", 152.16, 53.00],
+  ["M9", 152.16, 56.00],
+  ["M9", 152.16, 94.00],
+  ["M9", 152.16, 97.00],
+  ["M9", 152.16, 100.00],
+  ["M9", 152.16, 103.00],
+  ["M9", 152.16, 106.00],
+  ["M9", 152.16, 144.00],
+  ["M9", 152.16, 147.00],
+  ["M9", 152.16, 150.00],
+  ["M9", 152.16, 153.00],
+  ["M9", 152.16, 156.00],
   ["M9", 202.56, 44.00],
   ["M9", 202.56, 47.00],
   ["M9", 202.56, 50.00],
@@ -287,34 +287,35 @@ sources.VSS = [
   ["M9", 202.56, 150.00],
   ["M9", 202.56, 153.00],
   ["M9", 202.56, 156.00],
-  ["M9", 245.76, 44.00],
-  ["M9", 245.76, 47.00],
-  ["M9", 245.76, 50.00],
-  ["M9", 245.76, 53.00],
-  ["M9", 245.76, 56.00],
-  ["M9", 245.76, 94.00],
-  ["M9", 245.76, 97.00],
-  ["M9", 245.76, 100.00],
-  ["M9", 245.76, 103.00],
-  ["M9", 245.76, 106.00],
-  ["M9", 245.76, 144.00],
-  ["M9", 245.76, 147.00],
-  ["M9", 245.76, 150.00],
-  ["M9", 245.76, 153.00],
-  ["M9", 245.76, 156.00],
-  ["M9", 310.56, 44.00],
-  ["M9", 310.56, 47.00],
-  ["M9", 310.56, 50.00],
-  ["M9", 310.56, 53.00],
-  ["M9", 310.56, 56.00],
-  ["M9", 310.56, 94.00],
-  ["M9", 310.56, 97.00],
-  ["M9", 310.56, 100.00],
-  ["M9", 310.56, 103.00],
-  ["M9", 310.56, 106.00],
-  ["M9", 310.56, 144.00],
-  ["M9", 310.56, 147.00],
-  ["M9", 310.56, 150.00],
-  ["M9", 310.56, 153.00],
-  ["M9", 310.56, 156.00]
+  ["M9", 252.96, 44.00],
+  ["M9", 252.96, 47.00],
+  ["M9", 252.96, 50.00],
+  ["M9", 252.96, 53.00],
+  ["M9", 252.96, 56.00],
+  ["M9", 252.96, 94.00],
+  ["M9", 252.96, 97.00],
+  ["M9", 252.96, 100.00],
+  ["M9", 252.96, 103.00],
+  ["M9", 252.96, 106.00],
+  ["M9", 252.96, 144.00],
+  ["M9", 252.96, 147.00],
+  ["M9", 252.96, 150.00],
+  ["M9", 252.96, 153.00],
+  ["M9", 252.96, 156.00],
+  ["M9", 303.36, 44.00],
+  ["M9", 303.36, 47.00],
+  ["M9", 303.36, 50.00],
+  ["M9", 303.36, 53.00],
+  ["M9", 303.36, 56.00],
+  ["M9", 303.36, 94.00],
+  ["M9", 303.36, 97.00],
+  ["M9", 303.36, 100.00],
+  ["M9", 303.36, 103.00],
+  ["M9", 303.36, 106.00],
+  ["M9", 303.36, 144.00],
+  ["M9", 303.36, 147.00],
+  ["M9", 303.36, 150.00],
+  ["M9", 303.36, 153.00],
+  ["M9", 303.36, 156.00]
 ]
+

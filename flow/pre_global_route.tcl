@@ -1,0 +1,43 @@
+# clock pins over the slew target
+# A register far out on a long leaf net sees a slow clock edge (r04: an hclk
+# synchronizer flop at 100 ps at the typical corner). Such a pin gets a
+# buffer of its own beside it, fed from the same leaf net, before routing.
+# The target is for the placement estimate, where that flop read 55 ps and
+# the next pins 40 ps.
+set clock_slew_target 50.0
+set clock_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if { $slew ne "" } {
+    lappend slews [list $slew $pin]
+  }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+foreach entry [lrange $slews 0 9] {
+  puts [format "clock pin slew %.1f ps at %s" {*}[lreplace $entry 1 1 [get_full_name [lindex $entry 1]]]]
+}
+set index 0
+foreach entry $slews {
+  lassign $entry slew pin
+  if { $slew <= $clock_slew_target } {
+    break
+  }
+  set pin_name [get_full_name $pin]
+  set inst [$block findInst [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]]
+  lassign [$inst getLocation] x y
+  puts [format "clock pin %s: slew %.1f ps, buffered" $pin_name $slew]
+  insert_buffer -load_pins $pin -buffer_cell $clock_buffer \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name clock_pin_buffer_$index -net_name clock_pin_net_$index
+  incr index
+}
+if { $index > 0 } {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+puts "clock pins buffered: $index"
