@@ -24,7 +24,8 @@ SDC          constraints for func, shift and capture, one file per mode
 pin file     north-edge pin order of the hub, and the south-edge pins
 ===========  ================================================================
 
-The outline is a 2:1 rectangle with the long edge north. All 686 wide
+The outline is a 2:1 rectangle of 327.78 by 163.89 um with the long edge
+north, around a core of 323.46 by 159.57 um. All 686 wide
 interface pins are on the north edge on M5, in the hub's order from west to
 east: request and promote, fill, command, fragment return. AHB, test,
 clock and reset pins are on the south edge.
@@ -111,12 +112,17 @@ Power
 -----
 
 The block's supplies are the M8 and M9 straps, which form its supply pins.
-M7 is kept for signals. The static IR drop limit is 2% of 0.7 V, 14 mV per
-rail, measured inside the block from its M8 and M9 pins at the workload's
-power, with the macros at 3 mW per ``fakeram_256x128``, 1.5 mW per
-``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``. The drops of the
-chip grid and the block add, so the chip's budget must leave the block this
-share.
+They are 2 um wide and 7.2 um apart per rail, with a 0.544 um M7 strap under
+each M9 strap. The rest of M7 is kept for signals. The static IR drop limit
+is 2% of 0.7 V, 14 mV per rail, at the workload's power, with the macros at
+3 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1 mW per
+``fakeregfile_64x64``.
+
+The drop is measured with the block fed at points that stand for the chip's
+bumps. VDD bumps lie on a 50 um grid from (25, 25) um and VSS bumps on a
+50 um grid from (50, 50) um, and each 16 um pad feeds the nearest M9 strap
+of its rail at five points 3 um apart. The drops of the chip grid and the
+block add, so the chip's budget must leave the block this share.
 
 Scan
 ----

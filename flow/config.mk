@@ -83,4 +83,3 @@ export SKIP_REPORT_METRICS = 1
 
 # ECO round on the routed database
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN  = 10

@@ -1,7 +1,8 @@
-# ECO round on the routed database: slew, setup and hold repair on extracted
-# parasitics, clock pins over the slew target, incremental routing and fill.
-# Reads ECO_INPUT (a routed 5_route.odb) and writes 5_route.odb and
-# 5_route.sdc of this flow variant, from which the flow's finish steps run.
+# ECO round on the routed database, on extracted parasitics. Cells change
+# threshold only: the ASAP7 flavours of a cell share their layout, so the
+# routing stays as it is and no router runs again. Reads ECO_INPUT (a routed
+# 5_route.odb) and writes 5_route.odb and 5_route.sdc of this flow variant,
+# from which the flow's finish steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -11,165 +12,135 @@ read_sdc $::env(PROJECT_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
-source_env_var_if_exists FASTROUTE_TCL
-set_dont_use $::env(DONT_USE_CELLS)
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+set db [ord::get_db]
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_eco_input.spef
 
-proc extracted_parasitics { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+# parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+}
+
+proc worst_slack { delay corner } {
+  set worst none
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if { $worst eq "none" || $slack < $worst } {
+      set worst $slack
+    }
   }
+  return $worst
 }
 
 proc timing_summary { stage } {
   foreach corner {slow fast} {
-    set figures {}
-    foreach delay {max min} {
-      set worst none
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
-        set slack [get_property $path slack]
-        if { $worst eq "none" || $slack < $worst } {
-          set worst $slack
-        }
-      }
-      lappend figures $worst
-    }
-    puts [format "eco %s: %s worst setup slack %s ps, worst hold slack %s ps" $stage $corner {*}$figures]
+    puts [format "eco %s: %s worst setup slack %s ps, worst hold slack %s ps" $stage $corner \
+      [worst_slack max $corner] [worst_slack min $corner]]
   }
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 }
 
-# placement and nets before the changes
-proc placement_snapshot { } {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc net_snapshot { } {
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    dict set nets [$net getName] [net_pins $net]
-  }
-  return $nets
-}
-
-extracted_parasitics $spef
-timing_summary before
-
-# The global router skips nets that are routed already, but it needs its
-# grid before it can follow the changes of the round.
-remove_fillers
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-set places [placement_snapshot]
-set nets [net_snapshot]
-global_route -start_incremental
-
-# clock pins over the slew target
-# A register far out on a long leaf net sees a slow clock edge. Such a pin
-# gets a buffer of its own beside it, fed from the same leaf net.
-set clock_slew_target 70.0
-set clock_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0]
-set index 0
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if { $slew eq "" || $slew <= $clock_slew_target } {
-    continue
-  }
-  puts [format "eco clock pin %s: slew %.1f ps" [get_full_name $pin] $slew]
-  insert_buffer -load_pins $pin -buffer_cell $clock_buffer \
-    -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
-  incr index
-}
-
-# slew, setup and hold
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-
-# Only new and resized cells may move, so cells that the round left alone
-# keep their routing.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if { [dict exists $places $name] && [dict get $places $name] eq $now } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend moved $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-puts "eco: [llength $moved] new, moved or resized cells"
-
-# nets whose pins changed or moved lose their wires and are routed again
-set touched [dict create]
-foreach inst $moved {
+# the SLVT twin of a data-path cell, or nothing for clock cells and cells
+# that are SLVT already
+proc faster_master { inst } {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] 1
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return ""
+    }
+  }
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t)_(R|L)$} $name -> stem] } {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${stem}_SL]
+}
+
+set ::original_masters [dict create]
+proc swap_faster { inst } {
+  set master [faster_master $inst]
+  if { $master eq "" || $master eq "NULL" } {
+    return 0
+  }
+  dict set ::original_masters [$inst getName] [$inst getMaster]
+  $inst swapMaster $master
+  return 1
+}
+
+proc instance_of { pin } {
+  return [sta::sta_to_db_inst [lindex [get_cells -of_objects $pin] 0]]
+}
+
+timing_summary before
+
+# setup
+# Every cell on a failing path at the slow corner goes to SLVT, worst paths
+# first, until no path fails or no cell is left to swap.
+set swapped 0
+for { set round 0 } { $round < 10 } { incr round } {
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  set changes 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      incr changes [swap_faster [instance_of $pin]]
+    }
+  }
+  puts "eco setup round $round: [llength $paths] paths, $changes cells to SLVT"
+  incr swapped $changes
+  if { $changes == 0 } {
+    break
+  }
+}
+
+# slew
+# A load pin over the limit gets an SLVT driver, which has the steeper edge.
+set slew_limit 320.0
+set slew_swaps 0
+foreach pin [get_pins -hierarchical *] {
+  if { [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew <= $slew_limit } {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    incr slew_swaps [swap_faster [instance_of $driver]]
+  }
+}
+puts "eco slew: $slew_swaps drivers to SLVT"
+
+# hold
+# A swapped cell on a path that now misses hold at the fast corner goes back.
+set reverted 0
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+  -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [instance_of $pin]
+    set name [$inst getName]
+    if { [dict exists $::original_masters $name] } {
+      $inst swapMaster [dict get $::original_masters $name]
+      dict unset ::original_masters $name
+      incr reverted
     }
   }
 }
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net] } {
-    dict set touched $name 1
-  }
-}
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+puts "eco hold: $reverted cells back to their first threshold"
+puts "eco: [dict size $::original_masters] cells to SLVT"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extracted_parasitics $::env(RESULTS_DIR)/5_eco_output.spef
 timing_summary after
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,7 +1,7 @@
 # openroad -exit -no_init scripts/check_clock_tree.tcl
 # CLOCK_TREE_ODB names the database (default: the one after CTS), CLOCK_TREE_SPEF
-# its parasitics (default: estimated from placement), CLOCK_TREE_CORNER slow or
-# fast. CLOCK_TREE_SDC and CLOCK_TREE_CLOCKS replace the mission constraints and
+# its parasitics (default: estimated from placement), CLOCK_TREE_CORNER slow,
+# typical or fast. CLOCK_TREE_SDC and CLOCK_TREE_CLOCKS replace the mission constraints and
 # clocks for a test design. Any miss gives exit status 1.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
@@ -34,7 +34,7 @@ read_db $odb_file
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach flavour {L R SL} {
   set vt ${flavour}VT_$process
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_nldm_211120.lib.gz

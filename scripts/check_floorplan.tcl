@@ -106,6 +106,27 @@ if { abs($utilization - $target) <= $tolerance } {
 }
 set placed [expr { $unplaced == 0 }]
 
+# threshold voltage: SLVT at most 35% of the standard cells
+set slvt_limit 35.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { [regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] } {
+    incr cells
+    if { $flavour eq "SL" } {
+      incr slvt
+    }
+  }
+}
+set share [expr { $cells > 0 ? 100.0 * $slvt / $cells : 100.0 }]
+set summary [format "SLVT %d of %d cells, %.1f%%" $slvt $cells $share]
+if { $cells > 0 && $share <= $slvt_limit } {
+  pass $summary
+} else {
+  miss "$summary, limit $slvt_limit%"
+}
+
 # macros: count, grid, inside the core, keep-outs
 set halo_x [expr { round([setting MACRO_ROWS_HALO_X] * $dbu) }]
 set halo_y [expr { round([setting MACRO_ROWS_HALO_Y] * $dbu) }]
