@@ -90,3 +90,21 @@ has a record beside this table.
      - 0
      - 0
      - 99,942
+   * - r04e
+     - threshold-only ECO on r04
+     - ECO
+     - +12.9
+     - 0
+     -
+     -
+     -
+     - 99,942
+   * - r05
+     - 2:1 die, denser grid, threshold ECO
+     - whole sign-off
+     - +5.7
+     - 0
+     - -0.9 (shift, FF)
+     - 0
+     - fail
+     - 102,623

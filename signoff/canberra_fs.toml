@@ -88,8 +88,8 @@ reason = "capture trigger and domain select from the tester, asynchronous to clk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fragment_fifo.u_write_side.write_pointer_gray", "u_fragment_fifo.u_read_side.read_pointer_gray", "u_fragment_fifo.u_write_side.write_pointer[6]", "u_fragment_fifo.u_read_side.read_pointer[6]"]
-reason = "Gray-coded fragment FIFO pointers between clk_fl and clk_core, one two-flop synchronizer per bit; the top Gray bit equals the top binary bit, and synthesis keeps one register for both"
+from = ["u_fragment_fifo.u_write_side.write_pointer_gray", "u_fragment_fifo.u_read_side.read_pointer_gray", "u_fragment_fifo.u_write_side.write_pointer[6]"]
+reason = "Gray-coded fragment FIFO pointers between clk_fl and clk_core, one two-flop synchronizer per bit; the top Gray bit equals the top binary bit, and on the write side synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"

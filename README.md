@@ -11,57 +11,56 @@ hooks.
 
 ![layout](runs/layout.png)
 
-The block is **not signed off**. The table gives each target with the best
-measured figure and the run that measured it. The r04 figures come from the
-RTL of commit `d69e463` and the flow of commit `a9c0396`. `signoff/pending`
-lists every open item with its figure. The RTL is frozen at commit `d69e463`:
-a later RTL change needs a reason from a report, a review or a failing test.
+The block is **not signed off**: the whole `signoff run` of r05 ended
+SIGNOFF FAIL. The table gives each target with the best measured figure and
+the run that measured it. r05 was built from commit `1d53e32` (RTL of
+`d69e463`, flow of `da7e996` to `1d53e32`). `signoff/pending` lists every
+open item with its figure. The RTL is frozen at commit `d69e463`: a later
+RTL change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | bench `test=workload` |
-| fill bandwidth, pages interleaved | recorded | 23.014 GB/s | bench `test=interleaved` |
+| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | r05 sign-off, bench `test=workload` |
+| fill bandwidth, pages interleaved | recorded | 23.014 GB/s | r05 sign-off, bench `test=interleaved` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote` |
-| placed setup, clk_core, slow corner | -55 ps | -37.1 ps | r04 placement |
-| placed setup, clk_fl, slow corner | -50 ps | +149.8 ps | r04 placement |
-| placed setup, hclk, slow corner | met | +763.3 ps | r04 placement |
-| setup after the tree, clk_core | 0 | +0.4 ps, hold +8.8 ps | r04 clock tree |
-| insertion delay, clk_core / clk_fl | 350 ps | 354.4 / 366.4 ps | r04 clock tree, estimated wires |
-| skew, clk_core / clk_fl | 80 ps | 52.5 / 39.7 ps | r04 clock tree, estimated wires |
-| global route overflow, router markers | 0, 0 | 0, 0 | r04 |
-| routed setup, SS, func and capture | 0 | -22.4 ps, 108 endpoints | r04 sign-off |
-| routed hold, every mode and corner | 0 | -34.3 ps on `ahb_hrdata` in shift at FF, others met | r04 sign-off |
-| slew | 320 ps, clock pins 60 ps at TT | 12 pins up to 340.2 ps; one hclk clock pin at 100.1 ps | r04 sign-off |
-| static IR drop per rail | 2% | VDD 3.18%, VSS 5.40% | r04 sign-off |
-| DRC, LVS, routing, grid, equivalence, gate simulation, crossings, constraints | pass | pass | r04 sign-off |
-| utilization of the core | 54% | 53.97% routed (core 321.30 x 160.65 um) | r04 sign-off |
-| SLVT share of cells | 35% | 6.6% | r03 |
-| scan chains | 16, within 5% | 16 of 988 or 989 flops, all flushed | r04 final netlist (`scripts/check_scan.sh`) |
-| capture pulses per trigger | 2 in the selected domain | 2, none in the other | r04 final netlist (`scripts/check_pulses.sh`) |
+| die outline | 2:1, long edge north | 327.78 x 163.89 um | r05 |
+| utilization of the core | 54% | 54.13% routed (sign-off), 52.8% cells, taps and macros (floorplan check) | r05 |
+| routed setup, func / shift / capture, SS | 0 | +5.7 / +481.1 / +5.7 ps, TNS 0 | r05 sign-off |
+| routed setup, FF | 0 | +212.7 / +676.6 / +212.7 ps | r05 sign-off |
+| routed hold, SS / TT / FF | 0 | +28.6 / +15.2 / +2.3 ps in func and capture; -0.9 ps in shift at FF, one endpoint | r05 sign-off |
+| insertion delay, clk_core / clk_fl, SS | 350 ps | 350.8 / 359.2 ps (TT 267.4 / 272.1, FF 222.5 / 225.1) | r05, routed SPEF (`scripts/check_clock_tree.tcl`) |
+| skew, clk_core / clk_fl, SS | 80 ps | 54.8 / 31.1 ps (TT 48.0 / 25.8, FF 44.8 / 24.1) | r05, routed SPEF |
+| slew | 320 ps, clock pins 60 ps at TT | 22 pins up to 341.3 ps at SS; one clk_core clock pin at 97.4 ps | r05 sign-off |
+| static IR drop per rail | 2% | 1.31% worst rail | r05 sign-off |
+| DRC, routing rules, GDS against the database | pass | fail: deck and routing-rule markers, 12 M2 shapes missing from the GDS | r05 sign-off |
+| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions | pass | pass | r05 sign-off |
+| crossings | pass | fail on a stale entry pattern (`read_pointer[6]`), since corrected in the configuration and not run again | r05 sign-off |
+| SLVT share of cells | 35% | 5.7% of 102,623 placed cells; 59 more cells to SLVT in the ECO round | r05 |
+| scan chains | 16, within 5% | 14 of 980 and 2 of 981 flops, all flushed | r05 final netlist (`scripts/check_scan.sh`) |
+| capture pulses per trigger | 2 in the selected domain | 2, none in the other | r05 final netlist (`scripts/check_pulses.sh`) |
 | control outputs known after reset | all | all 24 bits | `scripts/check_reset_x.sh` |
-| cells | about 50,000 | 95,463 synthesized, 99,942 placed after routing | r04 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 17 | `signoff --only mutants` |
-| coverage, lines / branches | 90% | 98.97% / 98.77% | `signoff --only coverage` |
+| cells | about 50,000 | 96,410 synthesized, 102,623 placed | r05 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | pass; survivors listed by the run include reset_sync, snapshot_capture, the FIFO read enable and channel_select abort | r05 sign-off |
+| coverage, lines / branches | 90% | pass (figures not printed by the r05 run; 98.97% / 98.77% in r04) | r05 sign-off; CI runs it |
 
 ## Status
 
 Closed: the specification, interface and review table; both protocol models;
-the RTL at full size; the testbench (twelve runs, coverage and mutants
-passing); the three-mode constraints; the flow to a routed database and GDS
-with no router marker; LVS, grid, placement, equivalence and gate-level
-simulation on the routed block; the insertion-delay, pulse, scan and
-floorplan checks.
+the RTL at full size; the testbench (coverage and mutants passing, in CI);
+the three-mode constraints; the flow to a routed database, an ECO round
+that swaps thresholds on it, and a GDS; routed setup in every mode and
+corner; static IR drop; the insertion-delay, pulse, scan, reset and
+floorplan checks on the routed database.
 
-Open, each with its figure in `signoff/pending`: routed setup (-22.4 ps) and
-shift-mode output hold (-34.3 ps) and 12 slew misses, which wait for an ECO
-round on the routed database that has not been written yet; one hclk clock
-pin over the clock slew limit; static IR drop at
-the north-east FIFO macros, which needs grid straps over them; the `rtl`
-check's register mismatch in the die queues, whose cause is not found; and
-the die outline, which is 325.62 x 164.97 um around a 2:1 core. The sign-off
-of r04 ran in four `--only` parts, so no single whole run has given a
-verdict. The
-block is about 100,000 instances against the 50,000 estimated.
+Open, each with its figure in `signoff/pending`: one shift-mode hold miss of
+0.9 ps at FF; 22 slew misses at SS and one clock pin over the clock slew
+limit, which need buffers and so a routing ECO, which ran out of memory on
+this machine (46 GB) when tried on r04; deck and routing-rule markers that
+the flow's router did not report, and 12 M2 shapes missing from the GDS,
+whose cause is not found. The crossings entry for the fragment FIFO named a
+merged register that r05's synthesis kept separate on the read side; the
+entry was corrected and the check has not been run on it again. The block
+is about 100,000 instances against the 50,000 estimated.
 
 ## Use
 
@@ -74,8 +73,8 @@ mutants), the flow through global placement, `signoff --early` on the placed
 database and the floorplan check. `make signoff` builds everything from a
 clean checkout to GDS and runs the whole sign-off and the project's own
 checks. `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
-netlist, SPEF, the three mode SDCs and the pin file) under `build/views`. They were written from the r04 routed database, where the slow and fast
-Liberty views, LEF, netlist and SPEF all came out of one session each.
+netlist, SPEF, the three mode SDCs and the pin file) under `build/views`. They were written from the r05 routed database after its ECO round, each
+corner's Liberty view in a session of its own.
 `make model` runs the two Murphi protocol models.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
