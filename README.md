@@ -31,7 +31,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | insertion delay, clk_core / clk_fl, SS | 350 ps | 350.8 / 359.2 ps (TT 267.4 / 272.1, FF 222.5 / 225.1) | r05, routed SPEF (`scripts/check_clock_tree.tcl`) |
 | skew, clk_core / clk_fl, SS | 80 ps | 54.8 / 31.1 ps (TT 48.0 / 25.8, FF 44.8 / 24.1) | r05, routed SPEF |
 | slew | 320 ps, clock pins 60 ps at TT | 22 pins up to 341.3 ps at SS; one clk_core clock pin at 97.4 ps | r05 sign-off |
-| static IR drop per rail | 2% | 1.31% worst rail | r05 sign-off |
+| static IR drop per rail | 2% | VDD 1.14% (8.0 mV), VSS 1.31% (9.18 mV), at the fragment FIFO macros | r05 sign-off |
 | DRC, routing rules, GDS against the database | pass | fail: deck and routing-rule markers, 12 M2 shapes missing from the GDS | r05 sign-off |
 | equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions | pass | pass | r05 sign-off |
 | crossings | pass | fail on a stale entry pattern (`read_pointer[6]`), since corrected in the configuration and not run again | r05 sign-off |
