@@ -34,7 +34,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | static IR drop per rail | 2% | VDD 1.14% (8.0 mV), VSS 1.31% (9.18 mV), at the fragment FIFO macros | r05 sign-off |
 | DRC, routing rules, GDS against the database | pass | fail: deck and routing-rule markers, 12 M2 shapes missing from the GDS | r05 sign-off |
 | equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions | pass | pass | r05 sign-off |
-| crossings | pass | fail on a stale entry pattern (`read_pointer[6]`), since corrected in the configuration and not run again | r05 sign-off |
+| crossings | pass | pass, 12 of 12 items, after the entry pattern `read_pointer[6]` that the whole run failed on was corrected | r05, `signoff run --only crossings` |
 | SLVT share of cells | 35% | 5.7% of 102,623 placed cells; 59 more cells to SLVT in the ECO round | r05 |
 | scan chains | 16, within 5% | 14 of 980 and 2 of 981 flops, all flushed | r05 final netlist (`scripts/check_scan.sh`) |
 | capture pulses per trigger | 2 in the selected domain | 2, none in the other | r05 final netlist (`scripts/check_pulses.sh`) |
@@ -58,8 +58,8 @@ limit, which need buffers and so a routing ECO, which ran out of memory on
 this machine (46 GB) when tried on r04; deck and routing-rule markers that
 the flow's router did not report, and 12 M2 shapes missing from the GDS,
 whose cause is not found. The crossings entry for the fragment FIFO named a
-merged register that r05's synthesis kept separate on the read side; the
-entry was corrected and the check has not been run on it again. The block
+merged register that r05's synthesis kept separate on the read side; with
+the entry corrected, a crossings-only run on r05 passes. The block
 is about 100,000 instances against the 50,000 estimated.
 
 ## Use
