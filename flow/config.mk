@@ -88,8 +88,10 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/post_global_route.tcl
 export NUM_CORES        = 8
 export SKIP_REPORT_METRICS = 1
 
-# ECO round on the routed database: threshold swaps for setup, then hold
-# and slew buffers with incremental routing where misses are left
+# ECO round on the routed database: slow clock leaves get buffers (slow
+# corner target, for 60 ps at TT), then threshold swaps for setup, then
+# hold and slew buffers with incremental routing where misses are left
+export ECO_CLOCK_SLEW_TARGET = 50
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 10
 export ECO_SLEW_LIMIT   = 300

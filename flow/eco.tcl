@@ -1,28 +1,18 @@
-# ECO round on the routed database, on extracted parasitics. Cells first
-# change threshold only: the ASAP7 flavours of a cell share their layout, so
-# the routing stays as it is. Hold and slew misses left after that get
-# buffers, placed and routed incrementally. Reads ECO_INPUT (a routed
-# 5_route.odb) and the SPEF that flow/eco_extract.tcl wrote from it, and
-# writes 5_route.odb and 5_route.sdc of this flow variant, from which the
-# flow's finish steps run. Nothing here extracts parasitics, so the router's
-# patches stay in the database.
+# ECO round, repair step, on the routed database after the clock step and
+# on its extracted parasitics. Cells first change threshold only: the ASAP7
+# flavours of a cell share their layout, so the routing stays as it is.
+# Hold and slew misses left after that get buffers, placed and routed
+# incrementally. Reads ECO_INPUT (the clock step's database) and ECO_SPEF,
+# and writes 5_route.odb and 5_route.sdc of this flow variant, from which
+# the flow's finish steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC_FILE)
-source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
-set_thread_count $::env(NUM_CORES)
+source $::env(HOOK_DIR)/eco_common.tcl
+eco_read
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-# parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
-}
 
 proc worst_slack { delay corner } {
   set worst none
@@ -169,12 +159,7 @@ set slew_count [slew_misses $slew_limit]
 puts "eco: $slew_count pins over $slew_limit ps"
 
 if { $hold_count > 0 || $slew_count > 0 } {
-  # placement before the edits
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getPlacementStatus]]
-  }
-
+  set before [eco_snapshot]
   remove_fillers
   set_dont_use $::env(DONT_USE_CELLS)
   global_route -start_incremental
@@ -185,63 +170,8 @@ if { $hold_count > 0 || $slew_count > 0 } {
   repair_design -slew_margin [expr { 100.0 * (320.0 - $slew_limit) / 320.0 }] -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-  # only new and resized cells move
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [$inst getMaster] eq [lindex [dict get $before $name] 0] } {
-      if { [$inst getPlacementStatus] eq "PLACED" } {
-        $inst setPlacementStatus LOCKED
-      }
-    }
-  }
-  set locked_failed [catch { detailed_placement } message]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED" } {
-      $inst setPlacementStatus [lindex [dict get $before $name] 3]
-    }
-  }
-
-  # Where a new cell finds no gap, its neighbours may move too.
-  if { $locked_failed } {
-    puts "eco: placement with the old cells locked failed ($message), so they may move"
-    detailed_placement
-  }
-  check_placement -verbose
-
-  # wires of every net on a new, resized or moved cell
-  set changed_nets [dict create]
-  set changed_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] } {
-      lassign [dict get $before $name] master x y
-      lassign [$inst getLocation] new_x new_y
-      if { $master eq [$inst getMaster] && $x == $new_x && $y == $new_y } {
-        continue
-      }
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets to route again"
-
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  eco_legalize $before
+  eco_route $before $::env(REPORTS_DIR)/5_eco_drc.rpt
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -40,13 +40,30 @@ eco: route
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/canberra_fs/eco
 STEP_TIME = /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' -o
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl flow/config.mk constraints/flow.sdc constraints/common.sdc
+ECO_SOURCES = flow/eco_common.tcl flow/eco_extract.tcl flow/config.mk constraints/flow.sdc constraints/common.sdc
+ECO_STEP = $(ORFS) FLOW_VARIANT=eco run
+
+# clock step: slow clock leaves get buffers on extracted parasitics
+$(ECO_RESULTS)/5_4_clock.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_clock.tcl flow/clock_leaves.tcl $(ECO_SOURCES)
 	rm -f $@
 	mkdir -p $(ECO_LOGS)
 	$(STEP_TIME) $(ECO_LOGS)/5_4_extract.time \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract ECO_INPUT=$<
+	  $(ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/5_4_clock.spef
+	$(STEP_TIME) $(ECO_LOGS)/5_4_clock.time \
+	  $(ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock \
+	  ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/5_4_clock.spef ECO_OUTPUT=$@
+	test -f $@
+
+# repair step: threshold swaps, then hold and slew buffers
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_clock.odb flow/eco.tcl $(ECO_SOURCES)
+	rm -f $@
+	$(STEP_TIME) $(ECO_LOGS)/5_5_extract.time \
+	  $(ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract \
+	  ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/5_5_eco.spef
 	$(STEP_TIME) $(ECO_LOGS)/5_5_eco.time \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=$<
+	  $(ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/5_5_eco.spef
 	test -f $@
 
 final: eco
