@@ -92,6 +92,12 @@ export SKIP_REPORT_METRICS = 1
 # corner target, for 60 ps at TT), then threshold swaps for setup, then
 # hold and slew buffers with incremental routing where misses are left
 export ECO_CLOCK_SLEW_TARGET = 50
+# Buffers on the routed database need the detailed router over the whole
+# die. On r06's routed database at 8 threads it held 21.3 GB at 10% of its
+# first pass, 36.6 GB at 20% and 41.1 GB at 30% for 10 changed nets, and
+# was stopped before the machine's 48 GB ran out. Until that fits, the
+# ECO round swaps thresholds only, and buffers come before detailed routing.
+export ECO_REROUTE = 0
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 10
 export ECO_SLEW_LIMIT   = 300

@@ -2,7 +2,8 @@
 # on its extracted parasitics. Cells first change threshold only: the ASAP7
 # flavours of a cell share their layout, so the routing stays as it is.
 # Hold and slew misses left after that get buffers, placed and routed
-# incrementally. Reads ECO_INPUT (the clock step's database) and ECO_SPEF,
+# incrementally when ECO_REROUTE is 1. Reads ECO_INPUT (the clock step's
+# database) and ECO_SPEF,
 # and writes 5_route.odb and 5_route.sdc of this flow variant, from which
 # the flow's finish steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -132,6 +133,76 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 \
 puts "eco hold: $reverted cells back to their first threshold"
 puts "eco: [dict size $::original_masters] cells to SLVT"
 
+# hold by threshold
+# A path within ECO_HOLD_MARGIN of hold at either corner gets its cells,
+# the launching register included, at RVT, the slowest flavour, which has
+# the same layout. Clock-tree cells keep theirs, since a slower clock cell
+# moves every sink behind it. A swap that takes a setup path at the slow
+# corner under ECO_SETUP_MARGIN goes back. r06's routed database missed
+# output hold in shift at FF by 3.3 ps on ahb_hrdata[26] at sign-off.
+proc drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+proc slower_master { inst } {
+  if { [drives_clock $inst] } {
+    return ""
+  }
+  if { ![regexp {^(.*_ASAP7_75t)_(L|SL)$} [[$inst getMaster] getName] -> stem] } {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${stem}_R]
+}
+proc setup_slack_through { cell } {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# Paths are read before any swap: a timing update frees the paths found.
+set hold_cells [dict create]
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(ECO_HOLD_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      dict set hold_cells [get_full_name $cell] $cell
+    }
+  }
+}
+set hold_swaps 0
+set hold_kept 0
+dict for {name cell} $hold_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [slower_master $inst]
+  if { $master eq "" || $master eq "NULL" } {
+    continue
+  }
+  set old [$inst getMaster]
+  $inst swapMaster $master
+  set slack [setup_slack_through $cell]
+  if { $slack ne "" && $slack < $::env(ECO_SETUP_MARGIN) } {
+    $inst swapMaster $old
+    incr hold_kept
+  } else {
+    incr hold_swaps
+  }
+}
+puts "eco hold: $hold_swaps cells to RVT on hold paths, $hold_kept kept for setup"
+
 timing_summary after
 
 # misses left for buffers
@@ -158,7 +229,9 @@ foreach corner {slow fast} {
 set slew_count [slew_misses $slew_limit]
 puts "eco: $slew_count pins over $slew_limit ps"
 
-if { $hold_count > 0 || $slew_count > 0 } {
+if { ($hold_count > 0 || $slew_count > 0) && !$::env(ECO_REROUTE) } {
+  puts "eco: no buffers inserted, since ECO_REROUTE is 0"
+} elseif { $hold_count > 0 || $slew_count > 0 } {
   set before [eco_snapshot]
   remove_fillers
   set_dont_use $::env(DONT_USE_CELLS)

@@ -4,7 +4,8 @@
 # routed incrementally. Global-route parasitics read r06's worst clock pin
 # at 84.2 ps at SS and 79.2 ps at TT, against 60 ps at TT. This step runs
 # before the repair step, whose hold repair must see the final clock.
-# Reads ECO_INPUT and ECO_SPEF, writes ECO_OUTPUT.
+# With ECO_REROUTE at 0 it only reports them. Reads ECO_INPUT and
+# ECO_SPEF, writes ECO_OUTPUT.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,7 +16,9 @@ eco_read
 lassign [worst_clock_pin] worst worst_pin
 puts [format "eco clock: worst clock pin %.1f ps at %s" $worst $worst_pin]
 set slow [slow_clock_pins $::env(ECO_CLOCK_SLEW_TARGET)]
-if { [dict size $slow] > 0 } {
+if { [dict size $slow] > 0 && !$::env(ECO_REROUTE) } {
+  puts "eco clock: [dict size $slow] leaves over $::env(ECO_CLOCK_SLEW_TARGET) ps left as they are, since ECO_REROUTE is 0"
+} elseif { [dict size $slow] > 0 } {
   set before [eco_snapshot]
   remove_fillers
   global_route -start_incremental
