@@ -166,8 +166,8 @@ Run time and memory
      - 1 h 12 min 30 s
      - 4.3 GB
    * - detailed route
-     - first pass 45 min; not finished in this session
-     - 38.5 GB in the first pass, 39.3 GB at half of the second
+     - 2 h 30 min 39 s (first pass 45 min)
+     - 41.3 GB (``/usr/bin/time``), 40.4 GB by the router's own count
 
 In detailed routing, memory stood at 3.7 GB after pin access and track
 assignment, with 3.7 million V1 shapes and 0.59 million V8 shapes in the
@@ -185,9 +185,93 @@ them were on M2::
   Short            0      1   3485    107   1171     19    195
   eolKeepOut       0      0  12762      0   1488      0    804
 
+The later passes left 7,080, 5,365, 204, 7, 2, 2 and 0 markers, and
+detailed routing ended with no violation after 2 h 19 min of routing
+(log ``5_2_route.log``; the run's first session had ended before that, and
+the step finished on its own)::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 827054 um.
+  Elapsed time: 2:30:39[h:]min:sec. ... Peak memory: 41322884KB.
+
 r06 carries 3,069 more hold buffers from global route than r05, and global
 route put M2 at 34.0% and M3 at 38.6% of their capacity. Whether the extra
 cells or the crowded M2 raised the markers has not been checked.
+
+Bisection of the deck and routing classes
+-----------------------------------------
+
+r05's build is lost, so the bisection was run on r06's databases, which
+carry the same flow steps after the router except the new ECO round. Each
+routing check ran with ``--only routing`` and a folder of its own, from
+scratch configurations that differ from ``signoff/canberra_fs.toml`` only
+in the database and GDS they name. The whole run named second read the
+flow's finish steps and GDS made straight from the router's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - routing
+     - drc on its GDS
+     - lvs
+   * - router's ``base/5_route.odb``
+     - pass, 6 of 6 (43 min 43 s, 10.4 GB)
+     -
+     -
+   * - finish steps from it, ``base/6_final.odb`` and its GDS (whole run)
+     - pass, 6 of 6
+     - pass, 3 of 3
+     - pass, 7 of 7
+   * - ECO round (thresholds only), ``eco/6_final.odb`` and its GDS (whole run)
+     - see Sign-off
+     - see Sign-off
+     - see Sign-off
+
+No database from the router on shows a marker of r05's classes, and none of
+them was extracted and written in one session. This agrees with the cause
+shown on the test block. The bisection of r05's own databases, which would
+name the step that added r05's markers, cannot be run, since that build is
+lost.
+
+Routing ECO on the routed database
+----------------------------------
+
+The ECO round gained a clock step (``flow/eco_clock.tcl``) ahead of the
+repair step. On r06's routed database with extracted parasitics at SS it
+read the worst clock pin at 83.8 ps
+(``g_channel[1].u_scheduler.g_die[1].u_queue.stamp[26]`` on
+``clknet_leaf_856_core_clk``) and found 19 pins over its 50 ps target on
+five leaves. It gave each leaf one buffer, legalized them with every old
+cell locked, and removed the wires of the 10 nets that changed. The
+incremental global route ended, and the detailed router then started over
+the whole die, as it does for any routed database. At 8 threads it held
+(``DRT-0267`` and the progress lines of ``5_4_clock.log``, and ``ps``)::
+
+  pin access, track assignment      6.8 GB
+  10% of the first pass   2 min 16 s  21.3 GB, 0 violations
+  20% of the first pass   5 min 12 s  36.6 GB, 0 violations
+  30% of the first pass   7 min 55 s  41.1 GB, 28 violations
+
+It was stopped there, with 4 GB of the machine's 48 GB left. Two allocator
+settings were tried on the same step. With ``MALLOC_ARENA_MAX=2`` pin
+access alone took about three times as long, and the run was stopped
+before routing. With jemalloc (``LD_PRELOAD``) the router counted 19.7 GB
+at 10% and the process held 28.7 GB shortly after, so the growth is not the
+C library's arenas. The violations were 0 at 10% and 20%, so it is not
+markers either. In the OpenROAD source, the first pass creates every
+routing window of the iteration up front and ends them in batches of a
+quarter of the die (the checkerboard groups of ``optimizationFlow`` and
+``endWorkersBatch``). Each window keeps its routed nets until its batch
+ends. That would hold a quarter of the die's routing in the router's own
+form at once. This reading of the source has not been checked by a
+measurement.
+
+The ECO round therefore does not insert buffers on the routed database
+(``ECO_REROUTE = 0`` in ``flow/config.mk``). It swaps thresholds only, which
+keeps every wire. Clock-leaf, hold and slew buffers come before detailed
+routing: leaves within 15 um at the tree, the leaf split after global
+route, and the hold and slew margins of the repair at global route.
 
 Not checked
 -----------
