@@ -5,10 +5,10 @@ r06 was built on an empty build folder at 8 threads with the RTL of commit
 ``2abf1b4`` (``ahb_hreadyout`` high in reset) and the flow of ``2b3d738``.
 Global routing stopped twice on errors in the new hooks and was stopped once
 by hand (see Hold). It completed on its fourth start from the clock-tree
-database, with the flow of ``545be5a``. The run reached
-detailed routing in this session. Detailed routing, the ECO round, the GDS
-and sign-off of r06 were not reached, so no class below is shown closed by
-a sign-off run yet.
+database, with the flow of ``545be5a``. Detailed routing, the finish steps
+and the GDS followed with the same flow. The ECO round (thresholds only)
+ran with the flow of ``c63caa9``. Two whole sign-off runs read r06: one of
+the router's database and one of the ECO variant (see Sign-off).
 
 Deck, routing rules and GDS
 ---------------------------
@@ -273,9 +273,63 @@ keeps every wire. Clock-leaf, hold and slew buffers come before detailed
 routing: leaves within 15 um at the tree, the leaf split after global
 route, and the hold and slew margins of the repair at global route.
 
+Sign-off
+--------
+
+The whole run of the router's database (``base/6_final.*``, a scratch
+configuration that differs from ``signoff/canberra_fs.toml`` only in the
+database, GDS, netlist and parasitics it names; 1 h 12 min, 11.6 GB) ended
+SIGNOFF FAIL on three checks::
+
+  slack   output_hold/shift/FF  -3.3 ps  ahb_hrdata[26]
+  clocks  port_skew/func/SS/clk_fl  50.08 ps against 50 ps
+          slew at TT  76.2 ps, 15 clock pins over 60 ps
+  record  no row (a scratch configuration is not recorded)
+
+Every other check passed, among them drc 3 of 3, routing 6 of 6, lvs 7 of
+7, electrical 19 of 19, ir (VDD 1.12%, 7.87 mV; VSS 1.30%, 9.11 mV) and
+power (115.76 mW).
+
+The whole run of the ECO variant (``eco/6_final.*``, with
+``signoff/canberra_fs.toml`` and ``--record``) was cut off by the loss of
+its machine before its routing and record checks ended. Until then it had
+passed lock, size, structure, placement, design, grid, crossings, bench,
+equiv, coverage, electrical, parasitics, slack (54 of 54), corners, macros,
+power, gatesim, drc (3 of 3), rtl, mutants, ir, exceptions, constrained
+and sdc. clocks failed on the two pending items only. Its worst slack per
+mode and corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func
+     - +19.8 / +153.7 / +219.8
+     - +31.0 / +20.0 / +10.0
+   * - shift
+     - +508.4 / +627.9 / +693.9
+     - +31.0 / +20.0 / +4.7
+   * - capture
+     - as func
+     - as func
+
+The ECO round's 77 RVT swaps on hold paths took shift's output hold at FF
+from -3.3 to +4.7 ps. ``make check-views`` passed all 18 items on the ECO
+variant's views, and the scan check passed (16 chains of 980 to 981 flops).
+The pulse check passed untimed and timed on the router's database: at SS
+every high time was at least 52.7% of the period (clk_core) and 52.9%
+(clk_fl), at FF 50.3%, with intervals of 1.1110 and 1.0000 ns and 131 of
+131 instances annotated. SLVT cells are 8,984 of 102,691 instances (8.75%)
+in the ECO variant's netlist.
+
 Not checked
 -----------
 
-Detailed routing, the ECO round, the GDS and every sign-off check of r06.
-The clock tree was measured only with placement estimates, and slew only
-with global-route parasitics.
+The routing and record checks of the ECO variant's whole run did not end,
+and lvs was not seen to end in it; its routing equals the router's (the
+round swaps thresholds only), whose run passed routing and lvs. The pulse,
+reset and floorplan checks were not run to their end on the ECO variant.
+The build folder of r06 was lost with its machine, so none of this can be
+read again; r07 rebuilds it from the committed flow.

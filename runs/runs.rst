@@ -126,3 +126,39 @@ has a record beside this table.
      - 0
      -
      - 102,672 with taps
+   * - r06
+     -
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - r06
+     - finish and GDS from the router's database (scratch configuration)
+     - whole sign-off
+     - +19.8
+     - 0
+     - -3.3 (shift output hold, FF)
+     - 0
+     - pass
+     - 102,691 in the netlist
+   * - r06
+     - ECO round: thresholds only, hold paths to RVT
+     - whole sign-off (cut off before routing and record ended)
+     - +19.8
+     - 0
+     - +4.7 (shift, FF)
+     - 0
+     - pass
+     - 102,691 in the netlist
+   * - r07
+     - leaves within 15 um, scan-enable net split, leaf split after global route
+     - global route
+     - +25.0
+     - 0
+     - +15.0
+     - 0
+     -
+     - 102,756 with taps
