@@ -8,9 +8,15 @@ Canberra-FS specification. These notes give what the chip must provide
 around the block and what it receives.
 
 The block is not signed off. Every measured figure below names the run that
-produced it in parentheses. The current figures come from r05, the first
-whole sign-off, built from commit ``1d53e32`` with the RTL of ``d69e463``,
-whose ``signoff run`` ended SIGNOFF FAIL with 19 checks passed (r05).
+produced it in parentheses. The current figures come from r06, built from
+the RTL of ``2abf1b4`` and routed with the flow of ``545be5a``; its ECO
+round (thresholds only) ran with the flow of ``c63caa9``. The whole
+``signoff run`` of r06 failed only the clocks check, on two items listed
+under Departures and open items; that run was cut off before its routing
+and record checks ended (r06). Figures from r05, the earlier whole run, are
+marked r05. "r06, router's database" marks the whole run of r06's routed
+database before its ECO round, which differs from the ECO variant only in
+77 cells swapped to RVT on hold paths and 4 slew drivers swapped to SLVT.
 
 Views
 -----
@@ -19,8 +25,8 @@ Views
 database after its ECO round, one OpenROAD session for each corner and for
 each mode. ``make check-views`` reads them back. The r05 views were written
 by the earlier writer (a Liberty view at SS and FF only, one SPEF, and the
-project's SDC files copied). The writer below has run on r06's clock-tree
-database only, since no r06 routed database exists yet.
+project's SDC files copied). The views of r06 were written from r06's
+database after its ECO round (r06).
 
 ========  ===========================================================  ==========================================================================
 view      files                                                        contents
@@ -45,10 +51,10 @@ Outline and pins
 ==========================  ================================  =====
 quantity                    value                             run
 ==========================  ================================  =====
-die                         327.78 x 163.89 um, 53,719.9 um2  r05
-core                        323.46 x 159.57 um, 51,614.5 um2  r05
+die                         327.78 x 163.89 um, 53,719.9 um2  r06
+core                        323.46 x 159.57 um, 51,614.5 um2  r06
 utilization of the core     54.13% after routing              r05
-placed cells                102,623                           r05
+cells in the routed netlist 102,691                           r06
 signal layers               M1 to M7
 supply layers               M8 and M9
 ==========================  ================================  =====
@@ -136,53 +142,63 @@ derates (``scripts/check_clock_tree.tcl``).
 
    * - clock
      - corner
-     - mean insertion delay
+     - mean insertion delay (earliest to latest sink)
      - skew
      - run
    * - clk_core
      - SS
-     - 350.8 ps (latest sink 384.2 ps)
-     - 54.8 ps
-     - r05
+     - 351.0 ps (335.7 to 390.6 ps)
+     - 54.9 ps
+     - r06
    * - clk_core
      - TT
-     - 267.4 ps
-     - 48.0 ps
-     - r05
+     - 267.6 ps (255.5 to 302.5 ps)
+     - 47.0 ps
+     - r06
    * - clk_core
      - FF
-     - 222.5 ps
-     - 44.8 ps
-     - r05
+     - 222.8 ps (212.3 to 255.7 ps)
+     - 43.5 ps
+     - r06
    * - clk_fl
      - SS
-     - 359.2 ps
-     - 31.1 ps
-     - r05
+     - 340.3 ps (330.5 to 390.0 ps)
+     - 59.5 ps
+     - r06
    * - clk_fl
      - TT
-     - 272.1 ps
-     - 25.8 ps
-     - r05
+     - 256.9 ps (249.7 to 297.1 ps)
+     - 47.4 ps
+     - r06
    * - clk_fl
      - FF
-     - 225.1 ps
-     - 24.1 ps
-     - r05
+     - 212.1 ps (206.2 to 247.1 ps)
+     - 40.8 ps
+     - r06
    * - hclk
      - every corner
      - not measured
      - not measured
-     - r05
+     - r06
    * - scan_clk
      - every corner
      - not measured
      - not measured
-     - r05
+     - r06
 
-The registers on port paths lie within 5% of the period or 30 ps of their
-clock's mean arrival at every corner. The clocks check of r05 found no miss
-there, and its one open item was a clock pin slew (r05).
+clk_fl's mean at SS stands 9.7 ps under the 350 ps target on the routed
+parasitics, while the placement estimate that sized its tree read 351.6 ps
+(r06). The latest clk_fl sinks are the two flops of the reset synchronizer
+``u_core_reset_fl.u_sync`` (390.0 ps at SS). Their leaf lies beside the
+clock root, and the tree reaches it from the far end of its region (r06).
+
+The registers on port paths must lie within 5% of the period or 30 ps of
+their clock's mean arrival at every corner. In func at SS, the clk_fl
+reset synchronizer's output flop ``u_core_reset_fl.u_sync.q``, which drives
+``frag_ready``, is clocked 50.1 ps after the port registers' mean of
+335.0 ps, and one more clk_fl port register is over as well: 2 of 270 port
+registers miss by up to 0.08 ps (r06). Fifteen clk_core clock pins see a
+clock edge of up to 76.2 ps at TT against 60 ps (r06).
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip must balance each partner's clock against the mean insertion delay
@@ -194,7 +210,7 @@ the difference from the setup budget outside the block. One that arrives
 earlier must be covered by the partner's own hold margin, because the block
 assumes a minimum outside delay of 0 ps. Against hclk and scan_clk no
 balance can be given yet, since their insertion delay was not measured
-(r05).
+(r06).
 
 Port budgets
 ------------
@@ -252,12 +268,16 @@ clocked port.
      - tied low in func, 1.0 ns to the controllers' synchronizers in capture
      - 1.0 ns
 
-The r05 run reported the worst slack of the whole block for each mode and
-corner, not the slack of each interface, so the margin of each interface was
-not measured. Every port path has at least the block's worst slack of the
-same mode and corner, which the last row gives.
+The table gives the worst slack of the paths that start at an input port or
+end at an output port of each interface, in func. Its figures were printed
+by ``scripts/port_margins.py`` from the timer's endpoint tables of the whole
+run of r06's router's database. The ECO variant's 81 threshold swaps can
+move these margins by a few ps; its own tables were not kept. The AHB row's
+other figures were not kept, since that
+run's build was lost with its machine; every AHB path has at least the
+block's worst slack of the same mode and corner (last row).
 
-.. list-table:: Port margins in func (capture is the same in r05)
+.. list-table:: Port margins in func, ps (r06, router's database)
    :header-rows: 1
 
    * - interface
@@ -268,53 +288,60 @@ same mode and corner, which the last row gives.
      - hold TT
      - hold FF
    * - request and promote
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
+     - +245.4
+     - +349.1
+     - +408.5
+     - +69.4
+     - +36.8
+     - +18.7
    * - fill
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
+     - +19.8
+     - +153.6
+     - +219.8
+     - +103.3
+     - +69.7
+     - +49.8
    * - command
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
+     - +58.8
+     - +208.4
+     - +291.8
+     - +53.8
+     - +29.2
+     - +15.4
    * - fragment return
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
+     - +112.3
+     - +206.4
+     - +255.8
+     - +35.8
+     - +18.1
+     - +7.2
    * - AHB
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-     - not measured (r05)
-   * - whole block, worst path
-     - +5.7 ps (r05)
-     - not reported (r05)
-     - +212.7 ps (r05)
-     - +28.6 ps (r05)
-     - +15.2 ps (r05)
-     - +2.3 ps (r05)
+     - +747.4
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - whole block, worst path (ECO variant)
+     - +19.8
+     - +153.7
+     - +219.8
+     - +31.0
+     - +20.0
+     - +10.0
 
-In shift the block's worst setup slack is +481.1 ps at SS and +676.6 ps at
-FF, and its worst hold slack +28.6 ps at SS, +15.2 ps at TT and -0.9 ps at
-FF (r05). The hold miss is inside the block, from
-``u_registers.settings_quiet_time[15]`` to
-``u_core_registers.quiet_time[15]``, and no port is on it (r05).
+The fill interface holds the block's worst setup path at SS and FF. The
+fragment-return hold margin at FF (+7.2 ps) is the smallest port margin:
+a flash back end whose clock reaches its fragment registers more than
+7 ps after the mean clk_fl insertion delay breaks hold at the fast corner.
+
+In shift the block's worst setup slack is +508.4 ps at SS, +627.9 ps at TT
+and +693.9 ps at FF, and its worst hold slack +31.0 ps at SS, +20.0 ps at
+TT and +4.7 ps at FF (r06, ECO variant). Before the ECO round the shift
+output hold of ``ahb_hrdata[26]`` at FF stood at -3.3 ps (r06, router's
+database); the round's RVT swaps on that path's cells closed it. r05's
+shift hold miss (-0.9 ps at FF, ``u_registers.settings_quiet_time[15]``)
+does not recur in r06.
 
 Resets
 ------
@@ -403,9 +430,9 @@ order, and every beat of a page once.
 
 Fill throughput is 28.8 GB/s, one beat per clk_core cycle, when the back end
 returns each page's fragments back to back. The bench measured 28.803 GB/s
-this way (r05). With all eight channels returning their pages interleaved,
+this way (r06). With all eight channels returning their pages interleaved,
 the rate is bounded by 0.89 beats per cycle (25.6 GB/s), and the bench
-measured 23.014 GB/s (r05).
+measured 23.014 GB/s (r06).
 
 Flash back end
 --------------
@@ -461,16 +488,17 @@ what the chip's own budget leaves after the block's drop.
      - run
    * - VDD
      - 14 mV (2%)
-     - 8.0 mV (1.14%), at the fragment FIFO macros
-     - 6.0 mV
-     - r05
+     - 7.87 mV (1.12%)
+     - 6.13 mV
+     - r06, router's database
    * - VSS
      - 14 mV (2%)
-     - 9.18 mV (1.31%), at the fragment FIFO macros
-     - 4.82 mV
-     - r05
+     - 9.11 mV (1.30%)
+     - 4.89 mV
+     - r06, router's database
 
-The workload power was 119.98 mW (r05).
+The workload power was 115.76 mW (r06, router's database). The ECO
+variant's run passed the IR drop check as well; its figures were not kept.
 
 Test
 ----
@@ -494,6 +522,7 @@ balance                             981 against 980 flops (0.1%), limit 5%      
 shift cycles per load               981, 9.81 us at 100 MHz                        r05
 all chains flushed on the netlist   pass                                           r05
 lockup latches                      not recorded                                   r05
+16 chains, flushed                  980 to 981 flops each, pass                    r06
 ==================================  =============================================  =====
 
 A chain passes from one clock tree to another only through a lockup latch,
@@ -530,10 +559,12 @@ their functional rate throughout:
 The hclk domain captures on a scan_clk pulse with ``scan_en`` low, outside
 a trigger burst. Crossings between domains are not captured at speed, and
 the capture-mode constraints say so. The netlist simulation counted two
-pulses per trigger in the selected domain and none in the other (r05). The
-timed run, with SDF at SS and FF, measured on r06's clock-tree database an
-interval of 1.111 ns in clk_core and 1.000 ns in clk_fl at the flop and the
-SRAM clock pins, with high times of at least 52.2% at SS and 50.6% at FF.
+pulses per trigger in the selected domain and none in the other (r06,
+router's database). The timed run, with SDF from the same routed database
+at SS and FF and 131 of 131 instances annotated, measured an interval of
+1.1110 ns in clk_core and 1.0000 ns in clk_fl at the flop and the SRAM
+clock pins. Each high time was at least 52.7% of the period in clk_core and
+52.9% in clk_fl at SS, and at least 50.3% at FF (r06, router's database).
 
 Estimates
 ---------
@@ -553,56 +584,38 @@ Departures and open items
      - figure
      - run
    * - whole sign-off
-     - SIGNOFF FAIL, so the block is not signed off
-     - r05
-   * - hold in shift at FF
-     - -0.9 ps at one endpoint, ``u_registers.settings_quiet_time[15]`` to ``u_core_registers.quiet_time[15]``; the threshold-only ECO round inserts no hold buffers
-     - r05
-   * - slew
-     - 22 pins over 320 ps at SS, worst 341.3 ps at ``u_staging.u_fill.entries[3][97]`` SI; 8 at TT; 16 at FF up to 334.6 ps
-     - r05
+     - SIGNOFF FAIL on the clocks check only, so the block is not signed off; the run was cut off before its routing and record checks ended, and the router's database, whose routing equals the ECO variant's, passed routing 6 of 6 and lvs 7 of 7
+     - r06
    * - clock pin slew
-     - ``u_staging.u_fill.entries[3][47]`` CLK at 97.4 ps against 60 ps at TT, the latest clk_core sink
-     - r05
-   * - DRC deck markers
-     - M2.S.6 533, M3.S.6 2,945, V1.M2.EN.2 29,834, V1.S.3 13, while the router reported none; cause not found
-     - r05
-   * - routing rule markers
-     - corner spacing on M2 to M7 (1,351 / 8,003 / 1,869 / 99 / 9 / 10), M2 minimum area 35,835, 33 end-of-line and spacing markers on M3 and M4; cause not found
-     - r05
-   * - GDS against the database
-     - 12 M2 wires, vias or pins of the routed database missing from the GDS; cause not found
-     - r05
-   * - crossings
-     - the whole run failed on an entry that named a merged register; with the entry corrected, the crossings check passed 12 of 12 items
-     - r05
+     - 15 clk_core clock pins over 60 ps at TT in every mode, worst ``g_channel[1].u_scheduler.g_die[1].u_queue.stamp[26]`` CLK at 76.2 ps
+     - r06
+   * - port skew of clk_fl
+     - ``u_core_reset_fl.u_sync.q``, which drives ``frag_ready``, is clocked 50.08 ps after the port registers' mean at SS in func, against 50 ps
+     - r06
+   * - clk_fl insertion delay at SS
+     - 340.3 ps on routed parasitics against the 350 ps target (clk_core 351.0 ps); both skews within the 80 ps window
+     - r06
    * - register port in reset
-     - the r05 views hold ``ahb_hreadyout`` low in reset and until the third hclk edge after ``hresetn`` rises; the behaviour described here is in the RTL from commit ``2abf1b4`` and reaches the views with r06
-     - r05
+     - the r05 views hold ``ahb_hreadyout`` low in reset; from r06 on it is high through reset, as the interface describes
+     - r05, r06
    * - AHB transfer in reset
      - by design, and against the rule that no port accepts a transfer while the logic behind it is in reset, the register port takes an address phase in the last hclk edge of its reset, as AHB-Lite requires
      -
    * - cell count
-     - 96,410 synthesized and 102,623 placed, against about 50,000 estimated
-     - r05
+     - 96,150 synthesized and 102,691 in the routed netlist, against about 50,000 estimated
+     - r06
    * - interleaved fill rate
      - 23.014 GB/s against 28.8 GB/s for pages returned back to back, by architecture
-     - r05
+     - r06
    * - insertion delay of hclk and scan_clk
      - not measured
-     - r05
+     - r06
    * - port margin per interface
-     - not measured; the block's worst slack per mode and corner bounds it
-     - r05
-   * - setup at TT
-     - not reported
-     - r05
+     - AHB at TT and FF, and every interface in shift and capture, not kept; the block's worst slack per mode and corner bounds them
+     - r06
    * - lockup latch count
      - not recorded
      - r05
-   * - SDC views
-     - the r05 mode files source ``constraints/common.sdc`` by a path relative to the repository and the sign-off command's ``sdc.tcl`` for the mean clock arrival; the writer now emits each mode as the timer reads it, which has run on r06's clock-tree database only
-     - r05, r06
    * - SRAM models
      - typical-only abstracts, so SRAM timing, macro power and IR drop are estimates
      -
