@@ -96,6 +96,10 @@ loads of such a net are split off behind a buffer before repair. On r06's
 clock-tree database, repair_design with the 20% margins then ran through
 and buffered the split net.
 
+On the routed database, the electrical check (slew, capacitance and fanout
+against Liberty's and the SDC's limits) passed 19 of 19 items in both whole
+runs of r06 (see Sign-off), so no pin is over 320 ps at any corner there.
+
 Clock slew and insertion delay
 ------------------------------
 

@@ -11,74 +11,79 @@ hooks.
 
 ![layout](runs/layout.png)
 
-The block is **not signed off**. The last whole `signoff run` was r05's,
-which ended SIGNOFF FAIL. r06, which carries the fixes below, has reached
-detailed routing but not sign-off. The table gives each target with its best
-measured figure and the run that measured it. r05 was built from commit
-`1d53e32` (RTL of `d69e463`), and r06 from the RTL of `2abf1b4` and the flow
-of `2b3d738` to `545be5a`. `signoff/pending` lists every open item with its
-figure. The RTL was frozen at `d69e463` and changed once since, at
+The block is **not signed off**. The last whole `signoff run` read r06's
+routed database after its ECO round and failed only the clocks check, on
+the two items of `signoff/pending`; it was cut off by the loss of its
+machine before its routing and record checks ended. r06 was built from the
+RTL of `2abf1b4` and the flow of `545be5a`, and its ECO round (threshold
+swaps only) ran with the flow of `c63caa9`. r07, which carries the clock
+fixes after r06 (leaves within 15 um, a leaf split after global route), has
+reached global route only, on a build that was lost with its machine; it is
+being rebuilt from the committed flow. The table gives each target with its
+best measured figure and the run and commit that measured it. "r06 ECO" is
+the whole run of the ECO variant, "r06 router" the whole run of the
+router's database before the ECO round (a scratch configuration that names
+that database). The RTL was frozen at `d69e463` and changed once since, at
 `2abf1b4`, for review finding R23 (`ahb_hreadyout` high in reset, as
 AHB-Lite requires). Any further RTL change needs a reason from a report, a
 review or a failing test.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | r05 sign-off, bench `test=workload` |
-| fill bandwidth, pages interleaved | recorded | 23.014 GB/s | r05 sign-off, bench `test=interleaved` |
-| promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote` |
-| die outline | 2:1, long edge north | 327.78 x 163.89 um | r05 |
-| die area | at most 53,720 um2 | 53,719.9 um2 | r05 |
-| utilization of the core | 54% | 54.13% routed (sign-off), 52.8% cells, taps and macros (floorplan check) | r05 |
-| routed setup, func / shift / capture, SS | 0 | +5.7 / +481.1 / +5.7 ps, TNS 0 | r05 sign-off |
-| routed setup, FF | 0 | +212.7 / +676.6 / +212.7 ps | r05 sign-off |
-| routed hold, SS / TT / FF | 0 | +28.6 / +15.2 / +2.3 ps in func and capture; -0.9 ps in shift at FF, one endpoint | r05 sign-off |
-| insertion delay, clk_core / clk_fl, SS | 350 ps | 350.8 / 359.2 ps on the routed SPEF (TT 267.4 / 272.1, FF 222.5 / 225.1); 351.2 / 351.6 ps on r06's clock tree, placement estimate | r05, routed SPEF; r06 clock tree (`scripts/check_clock_tree.tcl`) |
-| skew, clk_core / clk_fl, SS | 80 ps | 54.8 / 31.1 ps on the routed SPEF (TT 48.0 / 25.8, FF 44.8 / 24.1); 67.9 / 77.7 ps on r06's clock tree, placement estimate | r05, routed SPEF; r06 clock tree |
-| slew | 320 ps, clock pins 60 ps at TT | 22 pins up to 341.3 ps at SS; one clk_core clock pin at 97.4 ps. r06 at global route: 12 pins up to 334.6 ps at SS, all on one net that the flow now splits; clock pins up to 79.2 ps at TT, 43.7 ps at SS after the new leaf split | r05 sign-off; r06 global route (`runs/r06_closure.rst`) |
-| static IR drop per rail | 2% | VDD 1.14% (8.0 mV), VSS 1.31% (9.18 mV), at the fragment FIFO macros | r05 sign-off |
-| DRC, routing rules, GDS against the database | pass | fail: deck and routing-rule markers, 12 M2 shapes missing from the GDS. Cause found: the ECO round wrote its database after parasitic extraction, which drops the router's patches; the flow now extracts in a session of its own. Not yet shown by a run on this block | r05 sign-off; `runs/r06_closure.rst` |
-| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions | pass | pass | r05 sign-off |
-| crossings | pass | pass, 12 of 12 items, after the entry pattern `read_pointer[6]` that the whole run failed on was corrected | r05, `signoff run --only crossings` |
-| SLVT share of cells | 35% | 5.7% of 102,623 placed cells; 59 more cells to SLVT in the ECO round | r05 |
-| scan chains | 16, within 5% | 14 of 980 and 2 of 981 flops, all flushed | r05 final netlist (`scripts/check_scan.sh`) |
-| capture pulses per trigger | 2 in the selected domain, at the functional period within 80 ps, high at least 40% | 2, none in the other domain (untimed, r05 final netlist); timed with SDF on r06's clock-tree database: 1.111 ns (clk_core) and 1.000 ns (clk_fl) at SS and FF, high at least 52.2% at SS and 50.6% at FF | r05 final netlist; r06 clock tree (`scripts/check_pulses.sh --timed`) |
-| control outputs known after reset | all | all 24 bits | `scripts/check_reset_x.sh` |
-| cells | about 50,000 | 96,410 synthesized, 102,623 placed | r05 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 on the r06 RTL; the survivors are listed below | `signoff run --only lock,design,bench,coverage,mutants` on `d83d443` |
-| coverage, lines / branches | 90% | 99.17% / 98.77% | same run; CI runs it |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks only (clock pin slew at TT, clk_fl port skew); routing and record not ended | r06 ECO, `c63caa9` |
+| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | r06 ECO, bench `test=workload` |
+| fill bandwidth, pages interleaved | recorded | 23.014 GB/s | r06 ECO, bench `test=interleaved` |
+| promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote`, in CI |
+| die outline | 2:1, long edge north | 327.78 x 163.89 um | r06 ECO |
+| die area | at most 53,720 um2 | 53,719.9 um2 | r06 ECO |
+| utilization of the core | 54% | 54.13% routed (sign-off), 52.8% cells, taps and macros (floorplan check) | r05, `1d53e32` |
+| routed setup, func / shift / capture, SS | 0 | +19.8 / +508.4 / +19.8 ps, TNS 0 | r06 ECO |
+| routed setup, TT and FF | 0 | func +153.7 / +219.8 ps, shift +627.9 / +693.9 ps, capture as func | r06 ECO |
+| routed hold, SS / TT / FF | 0 | func and capture +31.0 / +20.0 / +10.0 ps; shift +31.0 / +20.0 / +4.7 ps (-3.3 ps at FF before the ECO round) | r06 ECO; r06 router |
+| insertion delay at SS, clk_core / clk_fl | 350 ps | 351.0 / 340.3 ps on routed parasitics (TT 267.6 / 256.9, FF 222.8 / 212.1) | r06 ECO, `scripts/check_clock_tree.tcl` |
+| skew, clk_core / clk_fl, SS | 80 ps | 54.9 / 59.5 ps (TT 47.0 / 47.4, FF 43.5 / 40.8) | r06 ECO, `scripts/check_clock_tree.tcl` |
+| port skew | 50 ps | clk_fl 50.08 ps at SS in func, the reset synchronizer that drives `frag_ready` (r07 at global route: 37.9 ps) | r06 ECO; r07 global route, `880b5b3` |
+| slew | 320 ps | no pin over the limit at any corner | r06 ECO |
+| clock pin slew | 60 ps at TT | 15 clk_core pins over, worst 76.2 ps (r07 at global route: worst clock pin 37.5 ps at SS) | r06 ECO; r07 global route |
+| static IR drop per rail | 2% | VDD 1.12% (7.87 mV), VSS 1.30% (9.11 mV) | r06 router |
+| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r06 router; drc also r06 ECO |
+| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r06 ECO |
+| workload power | recorded | 115.76 mW | r06 router |
+| SLVT share of cells | 35% | 8.75%, 8,984 of 102,691 instances | r06 ECO netlist |
+| scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed | r06 ECO netlist (`scripts/check_scan.sh`) |
+| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.7% / 52.9% at SS and 50.3% at FF, 131 of 131 instances annotated | r06 router (`scripts/check_pulses.sh`, untimed and `--timed`) |
+| view check | pass | 18 of 18 items | r06 ECO views (`make check-views`) |
+| control outputs known after reset | all | all 24 bits | r05 final netlist (`scripts/check_reset_x.sh`) |
+| cells | about 50,000 | 96,150 synthesized, 102,691 in the routed netlist | r06 ECO |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; the survivors are listed below | `signoff run --only lock,design,bench,coverage,mutants` on `d83d443`; CI runs it |
+| coverage, lines / branches | 90% | 99.17% / 98.77% | same run |
 
 ## Status
 
 Closed: the specification, interface and review table; both protocol models;
 the RTL at full size; the testbench (coverage and mutants passing, in CI);
 the three-mode constraints; the flow to a routed database and a GDS; routed
-setup in every mode and corner; static IR drop; the insertion-delay, pulse,
-scan, reset and floorplan checks on the routed r05 database.
+setup and hold in every mode and corner; slew; static IR drop; drc,
+routing rules and lvs; the view writer and view check; the timed pulse
+check; the scan, reset and floorplan checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Deck, routing-rule and GDS markers (r05) and the lvs failure that came
-  with them. r05's ECO round wrote its database after `extract_parasitics`,
-  which drops the detailed router's patches. `scripts/route_patches.tcl`
-  shows this on a routed test block (404 M2 patches before extraction, 0
-  after). The ECO round now extracts in a session of its own
-  (`flow/eco_extract.tcl`). A bisection over saved databases of this block
-  has not been run, since r05's build was lost and r06 has not yet finished
-  detailed routing.
-- Slew and clock slew (r05). r06 repairs at global route with 20% in hand
-  and buffers slow clock leaves on global-route parasitics. Its remaining
-  global-route misses and the fixes for them are in `runs/r06_closure.rst`.
-- One shift-mode hold miss of 0.9 ps at FF (r05). Repair at global route
-  keeps 15 ps of hold, and the ECO round inserts hold buffers and routes
-  them incrementally, which has run only on a test block so far.
-- Detailed routing grows from 3.7 GB to 37.1 GB over its first pass and
-  stood at 39.3 GB in the second (r06; r05 peaked at 41.4 GB). The memory
-  goes into the first pass's work, and which part of it is kept is not
-  known. r06's first pass left 39,189 markers, mostly on M2, against r05's
-  6,661.
-- The timed pulse check and the view check have run on r06's clock-tree
-  database only, not on a routed one. Release 1.0 has not been made.
+- Clock pin slew: 15 clk_core clock pins over 60 ps at TT (r06). r07
+  clusters leaves within 15 um and splits slow leaves after global route,
+  which took the worst clock pin at global route from 84.2 to 37.5 ps; r07
+  has not been routed yet.
+- clk_fl port skew: 50.08 ps against 50 ps, the reset synchronizer's leaf
+  beside the clock root reached through the H-tree from the far end of its
+  region (r06). r07 reads 37.9 ps on global-route parasitics.
+- clk_fl's mean insertion delay at SS is 340.3 ps on routed parasitics
+  against 350 ps (r06).
+- The ECO round does not insert buffers on the routed database: the
+  detailed router over r06's routed die for 10 changed nets held 41.1 GB at
+  30% of its first pass at 8 threads, against the machine's 48 GB
+  (`runs/r06_closure.rst`). It swaps thresholds only.
+- The whole run of r06's ECO variant did not finish its routing and record
+  checks. Release 1.0 has not been made.
 
 Mutants that survive the bench (r06 RTL): a grant-enable mutant in channel
 3's scheduler (`!abort` stuck at 1) and one in the drain order's slot
@@ -104,8 +109,9 @@ netlist, SPEF, the three mode SDCs and the pin file) under `build/views`.
 `make check-views` reads the views back against the RTL ports, the pin
 plan, the netlist and flat timing of the routed database (within 2 ps), and
 `make check-pulses` runs the capture pulse check untimed and with SDF at SS
-and FF. The view writer, the view check and the timed pulse check have run
-on r06's clock-tree database only, since no r06 routed database exists yet.
+and FF. The view writer, the view check and the scan check ran on r06's
+routed database after its ECO round, and the timed pulse check on r06's
+routed database before it.
 `make model` runs the two Murphi protocol models.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
