@@ -85,13 +85,17 @@ Open, each with its figure in `signoff/pending`:
 - The whole run of r06's ECO variant did not finish its routing and record
   checks. Release 1.0 has not been made.
 
-Mutants that survive the bench (r06 RTL): a grant-enable mutant in channel
-3's scheduler (`!abort` stuck at 1) and one in the drain order's slot
-search. Neither can be seen at the ports under the interface contract. The
-first changes only a die's way and waiter flag, which are rewritten before
-they are read. The second changes only fill order and timing, which the
-interface leaves open. Both are argued, not proven. The fragment FIFO
-read-enable mutant is proven equivalent by `tests/cases/mutant_fifo_read_enable.sby`.
+Mutants that survive the bench (r06 RTL), as the mutants check names them:
+
+| mutant | what it changes | evidence |
+|---|---|---|
+| 101, `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
+| 102, a first-level `node_found` bit stuck at 1 in the drain order's primary search (`find_first`) | the round-robin over staging slots falls to slot 3 when none of slots 0 to 3 is a candidate, so fill beats leave in another slot order, up to one cycle later per wrap | visible at the ports (bench `test=promote` and `test=random` pass on both, with `fill_last` one cycle apart and 59 beats in another order), but only in the slot order and timing that the Canberra-FS interface, Normal operation, leaves open; no test can kill it without a rule the interface does not give |
+| 29, the fragment FIFO macro's read enable stuck high | nothing at the read path's outputs | full proof, `tests/cases/mutant_fifo_read_enable.sby` |
+
+The interface gives no order between staging slots that contend for the fill
+port, so mutant 102 stays; its table of requests meeting on one resource has
+no row for that case.
 The block is about 100,000 instances against the 50,000 estimated.
 
 ## Use
