@@ -269,15 +269,13 @@ clocked port.
      - 1.0 ns
 
 The table gives the worst slack of the paths that start at an input port or
-end at an output port of each interface, in func. Its figures were printed
-by ``scripts/port_margins.py`` from the timer's endpoint tables of the whole
-run of r06's router's database. The ECO variant's 81 threshold swaps can
-move these margins by a few ps; its own tables were not kept. The AHB row's
-other figures were not kept, since that
-run's build was lost with its machine; every AHB path has at least the
-block's worst slack of the same mode and corner (last row).
+end at an output port of each interface, in func, as printed by
+``scripts/port_margins.py`` from the timer's endpoint tables of the slack
+check of r08's routed database after its ECO round (r08). Capture has the
+same figures there, and every port path has at least the block's worst
+slack of the same mode and corner.
 
-.. list-table:: Port margins in func, ps (r06, router's database)
+.. list-table:: Port margins in func, worst slack of the interface's port paths
    :header-rows: 1
 
    * - interface
@@ -288,60 +286,51 @@ block's worst slack of the same mode and corner (last row).
      - hold TT
      - hold FF
    * - request and promote
-     - +245.4
-     - +349.1
-     - +408.5
-     - +69.4
-     - +36.8
-     - +18.7
+     - +249.9 ps (r08)
+     - +352.3 ps (r08)
+     - +410.8 ps (r08)
+     - +63.8 ps (r08)
+     - +34.4 ps (r08)
+     - +17.4 ps (r08)
    * - fill
-     - +19.8
-     - +153.6
-     - +219.8
-     - +103.3
-     - +69.7
-     - +49.8
+     - +23.6 ps (r08)
+     - +153.2 ps (r08)
+     - +215.2 ps (r08)
+     - +106.4 ps (r08)
+     - +71.9 ps (r08)
+     - +51.6 ps (r08)
    * - command
-     - +58.8
-     - +208.4
-     - +291.8
-     - +53.8
-     - +29.2
-     - +15.4
+     - +34.0 ps (r08)
+     - +186.3 ps (r08)
+     - +271.9 ps (r08)
+     - +60.1 ps (r08)
+     - +33.1 ps (r08)
+     - +17.8 ps (r08)
    * - fragment return
-     - +112.3
-     - +206.4
-     - +255.8
-     - +35.8
-     - +18.1
-     - +7.2
+     - +18.6 ps (r08)
+     - +138.8 ps (r08)
+     - +203.6 ps (r08)
+     - +37.0 ps (r08)
+     - +18.7 ps (r08)
+     - +7.7 ps (r08)
    * - AHB
-     - +747.4
-     - not kept
-     - not kept
-     - not kept
-     - not kept
-     - not kept
-   * - whole block, worst path (ECO variant)
-     - +19.8
-     - +153.7
-     - +219.8
-     - +31.0
-     - +20.0
-     - +10.0
+     - +746.0 ps (r08)
+     - +936.7 ps (r08)
+     - +1042.0 ps (r08)
+     - +51.0 ps (r08)
+     - +30.6 ps (r08)
+     - +15.2 ps (r08)
 
-The fill interface holds the block's worst setup path at SS and FF. The
-fragment-return hold margin at FF (+7.2 ps) is the smallest port margin:
-a flash back end whose clock reaches its fragment registers more than
-7 ps after the mean clk_fl insertion delay breaks hold at the fast corner.
+The fragment-return interface holds the block's worst setup path at FF and
+its smallest hold margin at FF (+7.7 ps): a flash back end whose clock
+reaches its fragment registers more than 7 ps after the mean clk_fl
+insertion delay breaks hold at the fast corner (r08).
 
-In shift the block's worst setup slack is +508.4 ps at SS, +627.9 ps at TT
-and +693.9 ps at FF, and its worst hold slack +31.0 ps at SS, +20.0 ps at
-TT and +4.7 ps at FF (r06, ECO variant). Before the ECO round the shift
-output hold of ``ahb_hrdata[26]`` at FF stood at -3.3 ps (r06, router's
-database); the round's RVT swaps on that path's cells closed it. r05's
-shift hold miss (-0.9 ps at FF, ``u_registers.settings_quiet_time[15]``)
-does not recur in r06.
+In shift the block's worst setup slack is +503.9 ps at SS, +624.6 ps at TT
+and +691.3 ps at FF, and its worst hold slack +33.7 ps at SS, +20.3 ps at
+TT and +6.7 ps at FF (r08). In r06 the shift output hold of
+``ahb_hrdata[26]`` at FF stood at -3.3 ps before the ECO round (r06,
+router's database), and the round's RVT swaps closed it.
 
 Resets
 ------
@@ -587,14 +576,17 @@ Departures and open items
      - SIGNOFF FAIL on the clocks check only, so the block is not signed off; the run was cut off before its routing and record checks ended, and the router's database, whose routing equals the ECO variant's, passed routing 6 of 6 and lvs 7 of 7
      - r06
    * - clock pin slew
-     - 15 clk_core clock pins over 60 ps at TT in every mode, worst ``g_channel[1].u_scheduler.g_die[1].u_queue.stamp[26]`` CLK at 76.2 ps
-     - r06
+     - 15 clk_core clock pins over 60 ps at TT in r06, worst 76.2 ps; none over in r08, after the leaf clustering within 15 um and the leaf split after global route
+     - r06, r08
    * - port skew of clk_fl
-     - ``u_core_reset_fl.u_sync.q``, which drives ``frag_ready``, is clocked 50.08 ps after the port registers' mean at SS in func, against 50 ps
-     - r06
+     - ``u_core_reset_fl.u_sync.q``, which drives ``frag_ready``, was clocked 50.08 ps after the port registers' mean at SS in func in r06, against 50 ps; within the window in r08
+     - r06, r08
+   * - port skew of clk_core
+     - ``u_staging.u_fill.entries[1][144]``, a fill-interface register behind the leaf split after global route, is clocked 57.86 ps after the port registers' mean at SS in func and capture, against 55.55 ps
+     - r08
    * - clk_fl insertion delay at SS
-     - 340.3 ps on routed parasitics against the 350 ps target (clk_core 351.0 ps); both skews within the 80 ps window
-     - r06
+     - 336.0 ps on routed parasitics against the 350 ps target (clk_core 350.1 ps); both skews within the 80 ps window (r06: 340.3 ps)
+     - r08
    * - register port in reset
      - the r05 views hold ``ahb_hreadyout`` low in reset; from r06 on it is high through reset, as the interface describes
      - r05, r06

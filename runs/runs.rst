@@ -162,3 +162,21 @@ has a record beside this table.
      - 0
      -
      - 102,756 with taps
+   * - r08
+     - r07's flow from an empty build folder, routed, threshold ECO
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - r08
+     -
+     - slack check
+     - +13.3
+     - 0
+     - +6.7 (shift, FF)
+     -
+     -
+     - 102,657 in the netlist

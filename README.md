@@ -16,10 +16,11 @@ routed database after its ECO round and failed only the clocks check, on
 the two items of `signoff/pending`; it was cut off by the loss of its
 machine before its routing and record checks ended. r06 was built from the
 RTL of `2abf1b4` and the flow of `545be5a`, and its ECO round (threshold
-swaps only) ran with the flow of `c63caa9`. r07, which carries the clock
-fixes after r06 (leaves within 15 um, a leaf split after global route), has
-reached global route only, on a build that was lost with its machine; it is
-being rebuilt from the committed flow. The table gives each target with its
+swaps only) ran with the flow of `c63caa9`. r08 is r07's flow (clock leaves within 15 um, a leaf split after global
+route) rebuilt from an empty build folder with the flow of `c63caa9`, routed, ECO'd and written to GDS; its slack check passed 54 of 54
+items and its clocks check failed only one clk_core port register, 57.86 ps
+against 55.55 ps in func and capture, while r06's two clock items are gone
+there (`runs/r08_rebuild.rst`). Its whole run has not been made. The table gives each target with its
 best measured figure and the run and commit that measured it. "r06 ECO" is
 the whole run of the ECO variant, "r06 router" the whole run of the
 router's database before the ECO round (a scratch configuration that names
@@ -40,11 +41,12 @@ review or a failing test.
 | routed setup, func / shift / capture, SS | 0 | +19.8 / +508.4 / +19.8 ps, TNS 0 | r06 ECO |
 | routed setup, TT and FF | 0 | func +153.7 / +219.8 ps, shift +627.9 / +693.9 ps, capture as func | r06 ECO |
 | routed hold, SS / TT / FF | 0 | func and capture +31.0 / +20.0 / +10.0 ps; shift +31.0 / +20.0 / +4.7 ps (-3.3 ps at FF before the ECO round) | r06 ECO; r06 router |
-| insertion delay at SS, clk_core / clk_fl | 350 ps | 351.0 / 340.3 ps on routed parasitics (TT 267.6 / 256.9, FF 222.8 / 212.1) | r06 ECO, `scripts/check_clock_tree.tcl` |
-| skew, clk_core / clk_fl, SS | 80 ps | 54.9 / 59.5 ps (TT 47.0 / 47.4, FF 43.5 / 40.8) | r06 ECO, `scripts/check_clock_tree.tcl` |
-| port skew | 50 ps | clk_fl 50.08 ps at SS in func, the reset synchronizer that drives `frag_ready` (r07 at global route: 37.9 ps) | r06 ECO; r07 global route, `880b5b3` |
+| routed setup and hold, r08 | 0 | setup func and capture +13.3 / +138.8 / +203.6 ps, shift +503.9 / +624.6 / +691.3 ps; hold func and capture +33.7 / +18.7 / +7.7 ps, shift +33.7 / +20.3 / +6.7 ps (SS / TT / FF) | r08 slack check, `c63caa9` |
+| insertion delay at SS, clk_core / clk_fl | 350 ps | r08: 350.1 / 336.0 ps on routed parasitics (TT 265.7 / 252.3, FF 220.1 / 207.1); r06: 351.0 / 340.3 ps | r08 and r06 ECO, `scripts/check_clock_tree.tcl` |
+| skew, clk_core / clk_fl, SS | 80 ps | r08: 76.1 / 41.2 ps (TT 62.1 / 32.3, FF 54.4 / 27.7); r06: 54.9 / 59.5 ps | r08 and r06 ECO, `scripts/check_clock_tree.tcl` |
+| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | r08: clk_fl passes; clk_core 57.86 ps at SS in func and capture, one register behind the leaf split (r06: clk_fl 50.08 ps) | r08 clocks check, `c63caa9`; r06 ECO |
 | slew | 320 ps | no pin over the limit at any corner | r06 ECO |
-| clock pin slew | 60 ps at TT | 15 clk_core pins over, worst 76.2 ps (r07 at global route: worst clock pin 37.5 ps at SS) | r06 ECO; r07 global route |
+| clock pin slew | 60 ps at TT | r08: none over (worst clock pin 39.8 ps at SS on extracted parasitics); r06: 15 clk_core pins over, worst 76.2 ps | r08 clocks check, `c63caa9`; r06 ECO |
 | static IR drop per rail | 2% | VDD 1.12% (7.87 mV), VSS 1.30% (9.11 mV) | r06 router |
 | DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r06 router; drc also r06 ECO |
 | equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r06 ECO |
@@ -69,21 +71,19 @@ check; the scan, reset and floorplan checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Clock pin slew: 15 clk_core clock pins over 60 ps at TT (r06). r07
-  clusters leaves within 15 um and splits slow leaves after global route,
-  which took the worst clock pin at global route from 84.2 to 37.5 ps; r07
-  has not been routed yet.
-- clk_fl port skew: 50.08 ps against 50 ps, the reset synchronizer's leaf
-  beside the clock root reached through the H-tree from the far end of its
-  region (r06). r07 reads 37.9 ps on global-route parasitics.
-- clk_fl's mean insertion delay at SS is 340.3 ps on routed parasitics
-  against 350 ps (r06).
+- clk_core port skew (r08): `u_staging.u_fill.entries[1][144]` is clocked
+  57.86 ps after the port registers' mean at SS, against 55.55 ps, because
+  the leaf split after global route put a buffer in series before it. r08
+  has no clock pin over 60 ps at TT (r06: 15, up to 76.2 ps) and clk_fl's
+  port skew passes (r06: 50.08 ps against 50 ps).
+- clk_fl's mean insertion delay at SS is 336.0 ps on routed parasitics
+  against 350 ps (r08; r06: 340.3 ps).
 - The ECO round does not insert buffers on the routed database: the
   detailed router over r06's routed die for 10 changed nets held 41.1 GB at
   30% of its first pass at 8 threads, against the machine's 48 GB
   (`runs/r06_closure.rst`). It swaps thresholds only.
 - The whole run of r06's ECO variant did not finish its routing and record
-  checks. Release 1.0 has not been made.
+  checks, and r08 has no whole run. Release 1.0 has not been made.
 
 Mutants that survive the bench (r06 RTL), as the mutants check names them:
 
