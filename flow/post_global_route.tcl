@@ -2,7 +2,7 @@
 # The placement estimate read r06's worst leaf below 40 ps, while global
 # route put it at 84 ps at SS (79 ps at TT against 60): the leaf reaches
 # seven flops 23 um off on M2 and M3. The slow pins of each leaf get one
-# buffer of their own at their centre, fed from the leaf net.
+# buffer of their own at their centre, fed beside the leaf's driver.
 source $::env(HOOK_DIR)/clock_leaves.tcl
 set clock_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0]
 estimate_parasitics -global_routing
