@@ -154,9 +154,26 @@ keeps the pins' arrival, for example one that moves the slow pins to a
 buffer of the leaf's own parent net at the leaf driver's size, or one that
 leaves port registers on their leaf. Neither has been tried.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/canberra_fs.toml --record -j 6`` on a clean checkout
+of ``ab30528`` (its own folder; 1 h 16 min, 10.9 GB) ended::
+
+  SIGNOFF OPEN canberra_fs (not signed off): 27 passed; open: clocks;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but clocks passed: drc 3 of 3 (113 of 561 windows, as the
+command draws them), routing 6 of 6, lvs 7 of 7, electrical 19 of 19,
+slack 54 of 54, ir 2 of 2 (VDD 1.13%, 7.88 mV; VSS 1.30%, 9.12 mV),
+power 5 of 5 (115.6 mW on the workload at TT), equiv, gatesim 24 of 24,
+rtl, bench 18 of 18, coverage, mutants, crossings, constraints and the
+die goals. clocks is open on the two pending rows, the clk_core port
+register above; nothing else fails under it. The figures went to
+``runs/signoff.csv`` (setup +13.3 ps, hold +6.7 ps, 819,028 um of wire,
+cell area 14,160.8 um2).
+
 Not checked
 -----------
 
-The whole sign-off run of r08 was not started, so drc, routing, lvs, ir,
-power, the function checks and the record were not run on it. The scan,
-pulse, reset, floorplan and view checks were not run on r08.
+The scan, pulse, reset, floorplan and view checks were not run on r08.

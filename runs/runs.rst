@@ -180,3 +180,12 @@ has a record beside this table.
      -
      -
      - 102,657 in the netlist
+   * - r08
+     -
+     - whole sign-off: OPEN on clocks only (two pending rows)
+     - +13.3
+     - 0
+     - +6.7 (shift, FF)
+     -
+     - pass
+     - 102,657 in the netlist

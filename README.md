@@ -20,7 +20,7 @@ swaps only) ran with the flow of `c63caa9`. r08 is r07's flow (clock leaves with
 route) rebuilt from an empty build folder with the flow of `c63caa9`, routed, ECO'd and written to GDS; its slack check passed 54 of 54
 items and its clocks check failed only one clk_core port register, 57.86 ps
 against 55.55 ps in func and capture, while r06's two clock items are gone
-there (`runs/r08_rebuild.rst`). Its whole run has not been made. The table gives each target with its
+there (`runs/r08_rebuild.rst`). Its whole run on a clean checkout of `ab30528` ended SIGNOFF OPEN: every check passed but clocks, which failed only on that register, listed in `signoff/pending`. The table gives each target with its
 best measured figure and the run and commit that measured it. "r06 ECO" is
 the whole run of the ECO variant, "r06 router" the whole run of the
 router's database before the ECO round (a scratch configuration that names
@@ -83,7 +83,8 @@ Open, each with its figure in `signoff/pending`:
   30% of its first pass at 8 threads, against the machine's 48 GB
   (`runs/r06_closure.rst`). It swaps thresholds only.
 - The whole run of r06's ECO variant did not finish its routing and record
-  checks, and r08 has no whole run. Release 1.0 has not been made.
+  checks; r08's whole run ended SIGNOFF OPEN on the clk_core port register
+  alone. Release 1.0 has not been made.
 
 Mutants that survive the bench (r06 RTL), as the mutants check names them:
 
