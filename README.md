@@ -31,7 +31,7 @@ review or a failing test.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks only (clock pin slew at TT, clk_fl port skew); routing and record not ended | r06 ECO, `c63caa9` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: clocks only, on one clk_core port register (pending); 27 checks pass | r08 whole run, `ab30528` |
 | fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | r06 ECO, bench `test=workload` |
 | fill bandwidth, pages interleaved | recorded | 23.014 GB/s | r06 ECO, bench `test=interleaved` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote`, in CI |
@@ -47,10 +47,10 @@ review or a failing test.
 | port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | r08: clk_fl passes; clk_core 57.86 ps at SS in func and capture, one register behind the leaf split (r06: clk_fl 50.08 ps) | r08 clocks check, `c63caa9`; r06 ECO |
 | slew | 320 ps | no pin over the limit at any corner | r06 ECO |
 | clock pin slew | 60 ps at TT | r08: none over (worst clock pin 39.8 ps at SS on extracted parasitics); r06: 15 clk_core pins over, worst 76.2 ps | r08 clocks check, `c63caa9`; r06 ECO |
-| static IR drop per rail | 2% | VDD 1.12% (7.87 mV), VSS 1.30% (9.11 mV) | r06 router |
-| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r06 router; drc also r06 ECO |
+| static IR drop per rail | 2% | VDD 1.13% (7.88 mV), VSS 1.30% (9.12 mV) | r08 whole run |
+| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r08 whole run |
 | equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r06 ECO |
-| workload power | recorded | 115.76 mW | r06 router |
+| workload power | recorded | 115.6 mW | r08 whole run |
 | SLVT share of cells | 35% | 8.75%, 8,984 of 102,691 instances | r06 ECO netlist |
 | scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed | r06 ECO netlist (`scripts/check_scan.sh`) |
 | capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.7% / 52.9% at SS and 50.3% at FF, 131 of 131 instances annotated | r06 router (`scripts/check_pulses.sh`, untimed and `--timed`) |
