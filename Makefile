@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/canberra_fs.toml
 PLACED := build/flow/results/asap7/canberra_fs/base/3_place.odb
 
-.PHONY: all test bench early check-floorplan model signoff views check-views clean own-checks check-reset-x check-pulses check-scan check-clock-tree
+.PHONY: all test bench early check-floorplan model signoff views check-views clean own-checks check-reset-x check-pulses check-scan check-clock-tree layout-image
 
 all: views
 
@@ -36,6 +36,10 @@ views: gds
 	VIEW_MODE=func VIEW_RESULTS=$(FLOW_RESULTS_DIR) openroad -exit -no_init scripts/write_views.tcl
 	VIEW_MODE=shift VIEW_RESULTS=$(FLOW_RESULTS_DIR) openroad -exit -no_init scripts/write_views.tcl
 	VIEW_MODE=capture VIEW_RESULTS=$(FLOW_RESULTS_DIR) openroad -exit -no_init scripts/write_views.tcl
+
+# runs/layout.png, the picture of the routed GDS that the README shows
+layout-image: gds
+	LAYOUT_GDS=$(FLOW_RESULTS_DIR)/6_final.gds LAYOUT_PNG=runs/layout.png klayout -b -r flow/layout_gds_image.py
 
 # the views read back against the RTL, the pin plan, the signed-off netlist
 # and flat timing of the routed database at each corner
