@@ -8,15 +8,14 @@ Canberra-FS specification. These notes give what the chip must provide
 around the block and what it receives.
 
 The block is not signed off. Every measured figure below names the run that
-produced it in parentheses. The current figures come from r06, built from
-the RTL of ``2abf1b4`` and routed with the flow of ``545be5a``; its ECO
-round (thresholds only) ran with the flow of ``c63caa9``. The whole
-``signoff run`` of r06 failed only the clocks check, on two items listed
-under Departures and open items; that run was cut off before its routing
-and record checks ended (r06). Figures from r05, the earlier whole run, are
-marked r05. "r06, router's database" marks the whole run of r06's routed
-database before its ECO round, which differs from the ECO variant only in
-77 cells swapped to RVT on hold paths and 4 slew drivers swapped to SLVT.
+produced it in parentheses. The current figures come from r09, built from
+the RTL of ``2abf1b4`` with the flow of ``923c895``: r08's placement and
+clock tree, routed again after the clock-leaf split was changed. The whole
+``signoff run`` of r09 failed only the electrical check, on 7 pins of one
+net over the slew limit, listed under Departures and open items (r09).
+Figures marked r05, r06 or r08 come from those earlier runs; "r06,
+router's database" marks the whole run of r06's routed database before its
+ECO round.
 
 Views
 -----
@@ -25,8 +24,9 @@ Views
 database after its ECO round, one OpenROAD session for each corner and for
 each mode. ``make check-views`` reads them back. The r05 views were written
 by the earlier writer (a Liberty view at SS and FF only, one SPEF, and the
-project's SDC files copied). The views of r06 were written from r06's
-database after its ECO round (r06).
+project's SDC files copied). The views of r09 were written from r09's
+database after its ECO round, and the view check passed 18 of 18 items,
+each Liberty view within 0.000 ps of flat timing (r09).
 
 ========  ===========================================================  ==========================================================================
 view      files                                                        contents
@@ -54,7 +54,7 @@ quantity                    value                             run
 die                         327.78 x 163.89 um, 53,719.9 um2  r06
 core                        323.46 x 159.57 um, 51,614.5 um2  r06
 utilization of the core     54.13% after routing              r05
-cells in the routed netlist 102,691                           r06
+cells in the routed netlist 102,657                           r09
 signal layers               M1 to M7
 supply layers               M8 and M9
 ==========================  ================================  =====
@@ -147,58 +147,55 @@ derates (``scripts/check_clock_tree.tcl``).
      - run
    * - clk_core
      - SS
-     - 351.0 ps (335.7 to 390.6 ps)
-     - 54.9 ps
-     - r06
+     - 350.5 ps (332.4 to 382.0 ps)
+     - 49.7 ps
+     - r09
    * - clk_core
      - TT
-     - 267.6 ps (255.5 to 302.5 ps)
-     - 47.0 ps
-     - r06
+     - 266.1 ps (251.5 to 294.2 ps)
+     - 42.7 ps
+     - r09
    * - clk_core
      - FF
-     - 222.8 ps (212.3 to 255.7 ps)
-     - 43.5 ps
-     - r06
+     - 220.4 ps (207.7 to 247.0 ps)
+     - 39.3 ps
+     - r09
    * - clk_fl
      - SS
-     - 340.3 ps (330.5 to 390.0 ps)
-     - 59.5 ps
-     - r06
+     - 336.1 ps (330.5 to 371.7 ps)
+     - 41.2 ps
+     - r09
    * - clk_fl
      - TT
-     - 256.9 ps (249.7 to 297.1 ps)
-     - 47.4 ps
-     - r06
+     - 252.4 ps (247.6 to 279.8 ps)
+     - 32.2 ps
+     - r09
    * - clk_fl
      - FF
-     - 212.1 ps (206.2 to 247.1 ps)
-     - 40.8 ps
-     - r06
+     - 207.2 ps (202.7 to 230.2 ps)
+     - 27.6 ps
+     - r09
    * - hclk
      - every corner
+     - not measured by this check; port registers' mean 194.3 ps at SS in func (r09)
      - not measured
-     - not measured
-     - r06
+     - r09
    * - scan_clk
      - every corner
+     - not measured by this check; port registers' mean 373.4 ps at SS in shift (r09)
      - not measured
-     - not measured
-     - r06
+     - r09
 
-clk_fl's mean at SS stands 9.7 ps under the 350 ps target on the routed
-parasitics, while the placement estimate that sized its tree read 351.6 ps
-(r06). The latest clk_fl sinks are the two flops of the reset synchronizer
-``u_core_reset_fl.u_sync`` (390.0 ps at SS). Their leaf lies beside the
-clock root, and the tree reaches it from the far end of its region (r06).
+clk_fl's mean at SS stands 13.9 ps under the 350 ps target on the routed
+parasitics (r09, whose tree is r08's). The latest clk_fl sinks are the two
+flops of the reset synchronizer ``u_core_reset_fl.u_sync`` (371.7 ps at
+SS). The latest clk_core sink is ``u_staging.u_fill.entries[2][224]``
+(382.0 ps at SS) (r09).
 
 The registers on port paths must lie within 5% of the period or 30 ps of
-their clock's mean arrival at every corner. In func at SS, the clk_fl
-reset synchronizer's output flop ``u_core_reset_fl.u_sync.q``, which drives
-``frag_ready``, is clocked 50.1 ps after the port registers' mean of
-335.0 ps, and one more clk_fl port register is over as well: 2 of 270 port
-registers miss by up to 0.08 ps (r06). Fifteen clk_core clock pins see a
-clock edge of up to 76.2 ps at TT against 60 ps (r06).
+their clock's mean arrival at every corner. The sign-off run's clocks check
+reads, at SS in func, 31.1 ps for clk_core (``u_staging.u_fill.entries[2][224]``, limit 55.55 ps), 36.2 ps for clk_fl (``u_core_reset_fl.u_sync.q``, limit 50 ps) and 6.9 ps for hclk (limit 125 ps), with no port register over at any corner (r09). No clock pin sees an edge slower
+than 22.5 ps at TT, against 60 ps (r09).
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip must balance each partner's clock against the mean insertion delay
@@ -208,9 +205,9 @@ the flash back end its fragment-return registers at the mean clk_fl
 insertion delay. A partner clock that arrives later than that mean takes
 the difference from the setup budget outside the block. One that arrives
 earlier must be covered by the partner's own hold margin, because the block
-assumes a minimum outside delay of 0 ps. Against hclk and scan_clk no
-balance can be given yet, since their insertion delay was not measured
-(r06).
+assumes a minimum outside delay of 0 ps. For hclk and scan_clk the
+port registers' mean arrival of the sign-off run's clocks check stands in
+the table (r09).
 
 Port budgets
 ------------
@@ -271,7 +268,7 @@ clocked port.
 The table gives the worst slack of the paths that start at an input port or
 end at an output port of each interface, in func, as printed by
 ``scripts/port_margins.py`` from the timer's endpoint tables of the slack
-check of r08's routed database after its ECO round (r08). Capture has the
+check of the whole sign-off run of r09's routed database after its ECO round (r09). Capture has the
 same figures there, and every port path has at least the block's worst
 slack of the same mode and corner.
 
@@ -286,51 +283,52 @@ slack of the same mode and corner.
      - hold TT
      - hold FF
    * - request and promote
-     - +249.9 ps (r08)
-     - +352.3 ps (r08)
-     - +410.8 ps (r08)
-     - +63.8 ps (r08)
-     - +34.4 ps (r08)
-     - +17.4 ps (r08)
+     - +250.7 ps (r09)
+     - +353.0 ps (r09)
+     - +411.4 ps (r09)
+     - +64.0 ps (r09)
+     - +34.2 ps (r09)
+     - +17.4 ps (r09)
    * - fill
-     - +23.6 ps (r08)
-     - +153.2 ps (r08)
-     - +215.2 ps (r08)
-     - +106.4 ps (r08)
-     - +71.9 ps (r08)
-     - +51.6 ps (r08)
+     - +19.3 ps (r09)
+     - +151.3 ps (r09)
+     - +212.2 ps (r09)
+     - +106.0 ps (r09)
+     - +72.0 ps (r09)
+     - +51.5 ps (r09)
    * - command
-     - +34.0 ps (r08)
-     - +186.3 ps (r08)
-     - +271.9 ps (r08)
-     - +60.1 ps (r08)
-     - +33.1 ps (r08)
-     - +17.8 ps (r08)
+     - +32.1 ps (r09)
+     - +184.6 ps (r09)
+     - +270.4 ps (r09)
+     - +60.2 ps (r09)
+     - +32.9 ps (r09)
+     - +17.8 ps (r09)
    * - fragment return
-     - +18.6 ps (r08)
-     - +138.8 ps (r08)
-     - +203.6 ps (r08)
-     - +37.0 ps (r08)
-     - +18.7 ps (r08)
-     - +7.7 ps (r08)
+     - +24.3 ps (r09)
+     - +144.6 ps (r09)
+     - +208.9 ps (r09)
+     - +47.6 ps (r09)
+     - +24.7 ps (r09)
+     - +12.2 ps (r09)
    * - AHB
-     - +746.0 ps (r08)
-     - +936.7 ps (r08)
-     - +1042.0 ps (r08)
-     - +51.0 ps (r08)
-     - +30.6 ps (r08)
-     - +15.2 ps (r08)
+     - +748.2 ps (r09)
+     - +938.3 ps (r09)
+     - +1042.9 ps (r09)
+     - +51.0 ps (r09)
+     - +30.6 ps (r09)
+     - +15.5 ps (r09)
 
-The fragment-return interface holds the block's worst setup path at FF and
-its smallest hold margin at FF (+7.7 ps): a flash back end whose clock
-reaches its fragment registers more than 7 ps after the mean clk_fl
-insertion delay breaks hold at the fast corner (r08).
+The fill interface has the smallest setup margin at SS (+19.3 ps), and
+the fragment-return interface the smallest hold margin at FF (+12.2 ps):
+a flash back end whose clock reaches its fragment registers more than
+12 ps after the mean clk_fl insertion delay breaks hold at the fast corner
+(r09).
 
 In shift the block's worst setup slack is +503.9 ps at SS, +624.6 ps at TT
-and +691.3 ps at FF, and its worst hold slack +33.7 ps at SS, +20.3 ps at
-TT and +6.7 ps at FF (r08). In r06 the shift output hold of
-``ahb_hrdata[26]`` at FF stood at -3.3 ps before the ECO round (r06,
-router's database), and the round's RVT swaps closed it.
+and +691.3 ps at FF, and its worst hold slack +34.0 ps at SS, +20.6 ps at
+TT and +8.2 ps at FF, on the ``ahb_hrdata`` output hold (r09). In r06 the
+shift output hold of ``ahb_hrdata[26]`` at FF stood at -3.3 ps before the
+ECO round (r06, router's database), and the round's RVT swaps closed it.
 
 Resets
 ------
@@ -477,17 +475,16 @@ what the chip's own budget leaves after the block's drop.
      - run
    * - VDD
      - 14 mV (2%)
-     - 7.87 mV (1.12%)
-     - 6.13 mV
-     - r06, router's database
+     - 7.88 mV (1.13%)
+     - 6.12 mV
+     - r09
    * - VSS
      - 14 mV (2%)
-     - 9.11 mV (1.30%)
-     - 4.89 mV
-     - r06, router's database
+     - 9.12 mV (1.30%)
+     - 4.88 mV
+     - r09
 
-The workload power was 115.76 mW (r06, router's database). The ECO
-variant's run passed the IR drop check as well; its figures were not kept.
+The workload power was 115.6 mW at TT (r09).
 
 Test
 ----
@@ -511,7 +508,7 @@ balance                             981 against 980 flops (0.1%), limit 5%      
 shift cycles per load               981, 9.81 us at 100 MHz                        r05
 all chains flushed on the netlist   pass                                           r05
 lockup latches                      not recorded                                   r05
-16 chains, flushed                  980 to 981 flops each, pass                    r06
+16 chains, flushed                  980 to 981 flops each, 2,595 shifts, pass      r09
 ==================================  =============================================  =====
 
 A chain passes from one clock tree to another only through a lockup latch,
@@ -548,12 +545,12 @@ their functional rate throughout:
 The hclk domain captures on a scan_clk pulse with ``scan_en`` low, outside
 a trigger burst. Crossings between domains are not captured at speed, and
 the capture-mode constraints say so. The netlist simulation counted two
-pulses per trigger in the selected domain and none in the other (r06,
-router's database). The timed run, with SDF from the same routed database
-at SS and FF and 131 of 131 instances annotated, measured an interval of
+pulses per trigger in the selected domain and none in the other (r09).
+The timed run, with SDF from the same routed database at SS and FF and 133
+of 133 instances and 197 of 197 wires annotated, measured an interval of
 1.1110 ns in clk_core and 1.0000 ns in clk_fl at the flop and the SRAM
-clock pins. Each high time was at least 52.7% of the period in clk_core and
-52.9% in clk_fl at SS, and at least 50.3% at FF (r06, router's database).
+clock pins. Each high time was at least 52.6% of the period in clk_core and
+52.9% in clk_fl at SS, and at least 50.3% at FF (r09).
 
 Estimates
 ---------
@@ -573,20 +570,20 @@ Departures and open items
      - figure
      - run
    * - whole sign-off
-     - SIGNOFF FAIL on the clocks check only, so the block is not signed off; the run was cut off before its routing and record checks ended, and the router's database, whose routing equals the ECO variant's, passed routing 6 of 6 and lvs 7 of 7
-     - r06
+     - SIGNOFF FAIL on the electrical check only, so the block is not signed off: 7 pins of ``net14292`` (64 loads, driven by ``place14293``) over 320 ps, worst 341.1 ps at FF, 326.9 ps at TT, 324.6 ps at SS; the ECO round swaps thresholds only and cannot buffer it on the routed database. r08 had that net at 306.1 ps and failed only clocks
+     - r09, r08
    * - clock pin slew
-     - 15 clk_core clock pins over 60 ps at TT in r06, worst 76.2 ps; none over in r08, after the leaf clustering within 15 um and the leaf split after global route
-     - r06, r08
+     - 15 clk_core clock pins over 60 ps at TT in r06, worst 76.2 ps; none over from r08 on, after the leaf clustering within 15 um and the leaf split after global route
+     - r06, r08, r09
    * - port skew of clk_fl
-     - ``u_core_reset_fl.u_sync.q``, which drives ``frag_ready``, was clocked 50.08 ps after the port registers' mean at SS in func in r06, against 50 ps; within the window in r08
-     - r06, r08
+     - ``u_core_reset_fl.u_sync.q``, which drives ``frag_ready``, was clocked 50.08 ps after the port registers' mean at SS in func in r06, against 50 ps; within the window from r08 on
+     - r06, r08, r09
    * - port skew of clk_core
-     - ``u_staging.u_fill.entries[1][144]``, a fill-interface register behind the leaf split after global route, is clocked 57.86 ps after the port registers' mean at SS in func and capture, against 55.55 ps
-     - r08
+     - ``u_staging.u_fill.entries[1][144]``, behind a buffer in series that the leaf split after global route gave it, was clocked 57.86 ps after the port registers' mean at SS in r08, against 55.55 ps; r09 feeds that buffer beside the leaf's driver: 31.1 ps at SS, with no port register over (r09 whole run)
+     - r08, r09
    * - clk_fl insertion delay at SS
-     - 336.0 ps on routed parasitics against the 350 ps target (clk_core 350.1 ps); both skews within the 80 ps window (r06: 340.3 ps)
-     - r08
+     - 336.1 ps on routed parasitics against the 350 ps target (clk_core 350.5 ps); both skews within the 80 ps window (r06: 340.3 ps)
+     - r09
    * - register port in reset
      - the r05 views hold ``ahb_hreadyout`` low in reset; from r06 on it is high through reset, as the interface describes
      - r05, r06
@@ -594,8 +591,8 @@ Departures and open items
      - by design, and against the rule that no port accepts a transfer while the logic behind it is in reset, the register port takes an address phase in the last hclk edge of its reset, as AHB-Lite requires
      -
    * - cell count
-     - 96,150 synthesized and 102,691 in the routed netlist, against about 50,000 estimated
-     - r06
+     - 96,150 synthesized and 102,657 in the routed netlist, against about 50,000 estimated
+     - r09
    * - interleaved fill rate
      - 23.014 GB/s against 28.8 GB/s for pages returned back to back, by architecture
      - r06

@@ -189,3 +189,12 @@ has a record beside this table.
      -
      - pass
      - 102,657 in the netlist
+   * - r09
+     - leaf split fed beside the leaf's driver; from r08's clock-tree database
+     - whole sign-off: FAIL on electrical only (7 slew pins of one net); clocks pass
+     - +14.6
+     - 0
+     - +8.2 (shift, FF)
+     - 0
+     - pass
+     - 102,657 in the netlist
