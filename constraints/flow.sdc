@@ -91,3 +91,10 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+
+# Design rule for the repairs: no net drives more than 32 pins. r09's
+# placement repair left a BUFx10 driving 64 pins (net14292), whose far pins
+# reached 341.1 ps at FF after extraction against the 320 ps slew limit,
+# though the repair at global route had seen it within its margin. With the
+# load split, each branch keeps its slew well inside the limit after routing.
+set_max_fanout 32 [current_design]
