@@ -116,12 +116,6 @@ foreach entry $::memory_clock_pins {
 # and the controller flops by a chain from the clock pin. The test inputs are
 # held low meanwhile, so scan_clk does not mix in, and the derates are off.
 set insertion_target 350.0
-# The placement estimate reads clk_fl's tree later than its routed,
-# extracted parasitics do: its routed mean at SS stood 11.3 ps under the
-# estimate in r06 and 16.9 ps under it in r08 (352.9 to 336.0 ps), where
-# clk_core's stood within 2 ps. clk_fl's chain aims that much later, so that
-# its routed mean comes out at the target.
-set insertion_offset [dict create clk_core 0.0 clk_fl 14.0]
 
 proc mean_arrival { pins } {
   set total 0.0
@@ -243,8 +237,7 @@ foreach port {clk_core clk_fl} {
     }
   }
   lassign [centre [[[$root getFirstOutput] getInst] getBBox]] root_x root_y
-  delay_chain root_$port $root $loads $registers \
-    [expr { $insertion_target + [dict get $insertion_offset $port] }] \
+  delay_chain root_$port $root $loads $registers $insertion_target \
     [$db findMaster BUFx8_ASAP7_75t_SL] $root_x $root_y
 
   # The H-tree reaches a leaf beside the clock pins from the far end of its
