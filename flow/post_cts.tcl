@@ -243,11 +243,15 @@ foreach port {clk_core clk_fl} {
   # The H-tree reaches a leaf beside the clock pins from the far end of its
   # region, so such a leaf comes out late. It is fed from the root through a
   # chain of its own when it misses the mean by more than a quarter window.
+  # Within 40 um: r10's latest clk_fl sinks, the reset synchronizer
+  # u_fl_reset.u_sync (415.1 ps at SS, 49 ps after the mean), sit on
+  # clknet_leaf_64_fl_clk 26 um from the root buffer, reached through the
+  # tree's top at (217, 130) um and back down; at 25 um it kept the detour.
   set mean [mean_arrival $registers]
   foreach net [lindex [dict get $trees $port] 1] {
     set leaf [[$net getFirstOutput] getInst]
     lassign [centre [$leaf getBBox]] x y
-    if { ![regexp {^BUF} [[$leaf getMaster] getName]] || abs($x - $root_x) + abs($y - $root_y) > 25000 } {
+    if { ![regexp {^BUF} [[$leaf getMaster] getName]] || abs($x - $root_x) + abs($y - $root_y) > 40000 } {
       continue
     }
     set pins {}
