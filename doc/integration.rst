@@ -13,6 +13,13 @@ the RTL of ``2abf1b4`` with the flow of ``923c895``: r08's placement and
 clock tree, routed again after the clock-leaf split was changed. The whole
 ``signoff run`` of r09 failed only the electrical check, on 7 pins of one
 net over the slew limit, listed under Departures and open items (r09).
+r10, the whole flow from an empty build folder with a 32-pin fanout
+limit for the repairs, is the newest run: its whole ``signoff run`` ended
+SIGNOFF PASS (28 checks), with setup +14.4 ps and hold +9.4 ps at worst,
+no pin over the slew limit, worst IR drop 1.30% and 115.3 mW (r10). Its
+clk_fl tree misses the own clock-tree check (mean 366.4 ps, window 81.5 ps
+at SS against 80 ps) and its flow is not the head's, so the tables below
+keep r09's figures until a run of the head's flow signs off.
 Figures marked r05, r06 or r08 come from those earlier runs; "r06,
 router's database" marks the whole run of r06's routed database before its
 ECO round.

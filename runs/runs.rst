@@ -198,3 +198,21 @@ has a record beside this table.
      - 0
      - pass
      - 102,657 in the netlist
+   * - r10
+     - fanout limit of 32 for the repairs, clk_fl's chain aimed at its routed mean; from an empty build folder
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - r10
+     -
+     - whole sign-off: SIGNOFF PASS, 28 passed; own clock-tree check fails (clk_fl skew 81.5 ps at SS)
+     - +14.4
+     - 0
+     - +9.4 (shift, FF)
+     - 0
+     - pass
+     - 103,434 in the netlist

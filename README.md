@@ -11,27 +11,24 @@ hooks.
 
 ![layout](runs/layout.png)
 
-The picture is r09's routed GDS, signal metal M2 to M7, drawn by `make layout-image`.
+The picture is r10's routed GDS, signal metal M2 to M7, drawn by `make layout-image`.
 
-The block is **not signed off**. The last whole `signoff run` read r09,
-the routed database after its ECO round built with the flow of `923c895`
-(RTL of `2abf1b4`), on commit `6956eb1`, and ended SIGNOFF FAIL on one
-class: 7 pins of one 64-load net over the 320 ps slew limit, up to 341.1 ps
-at FF (`runs/r09_leaf_copy.rst`, listed in `signoff/pending`). Its clocks check passed 27 of 27 items: the clk_core port registers lie within 31.1 ps of their mean, against 55.55 ps.
-r08's whole run, on the flow of `c63caa9`, ended SIGNOFF OPEN on the clocks
-check alone: one clk_core port register 57.86 ps from the port registers'
-mean against 55.55 ps, behind a clock-leaf buffer in series that r09 feeds
-beside the leaf's driver (`runs/r08_rebuild.rst`). The table gives each target with its
-best measured figure and the run and commit that measured it; "r06 ECO"
-and "r06 router" are the whole runs of r06's ECO variant and of its
-router's database (a scratch configuration that names that database). The RTL was frozen at `d69e463` and changed once since, at
-`2abf1b4`, for review finding R23 (`ahb_hreadyout` high in reset, as
-AHB-Lite requires). Any further RTL change needs a reason from a report, a
-review or a failing test.
+r10 is the whole flow built by `make gds` from an empty build folder on
+commit `30a54c6` (RTL of `2abf1b4`), with a 32-pin fanout limit for the
+repairs and clk_fl's delay chain aimed at its routed mean
+(`runs/r10_fanout_limit.rst`). The whole `signoff run --record` of r10 on
+`30a54c6` ended SIGNOFF PASS, 28 checks passed (46 min, 13.2 GB); the own clock-tree check fails on clk_fl, 81.5 ps of skew at SS against 80 ps, so the block is not yet released. r09 had failed electrical alone, on 7 pins of a
+64-load net up to 341.1 ps at FF; r10 has no net over 32 pins and passes
+electrical 19 of 19. The table gives each target with its best measured
+figure and the run and commit that measured it; "r06 ECO" is the whole run
+of r06's ECO variant. The RTL was frozen at `d69e463` and changed once
+since, at `2abf1b4`, for review finding R23 (`ahb_hreadyout` high in
+reset, as AHB-Lite requires). Any further RTL change needs a reason from a
+report, a review or a failing test.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical only (7 pins of one net over the slew limit, pending); 27 checks pass. r08: OPEN on clocks only | r09 whole run, `6956eb1`; r08, `ab30528` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed. r09: FAIL on electrical only | r10 whole run, `30a54c6`; r09, `6956eb1` |
 | fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | r06 ECO, bench `test=workload` |
 | fill bandwidth, pages interleaved | recorded | 23.014 GB/s | r06 ECO, bench `test=interleaved` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote`, in CI |
@@ -41,23 +38,22 @@ review or a failing test.
 | routed setup, func / shift / capture, SS | 0 | +19.8 / +508.4 / +19.8 ps, TNS 0 | r06 ECO |
 | routed setup, TT and FF | 0 | func +153.7 / +219.8 ps, shift +627.9 / +693.9 ps, capture as func | r06 ECO |
 | routed hold, SS / TT / FF | 0 | func and capture +31.0 / +20.0 / +10.0 ps; shift +31.0 / +20.0 / +4.7 ps (-3.3 ps at FF before the ECO round) | r06 ECO; r06 router |
-| routed setup and hold, r09 | 0 | setup func and capture +14.6 / +144.6 / +208.9 ps, shift +503.9 / +624.6 / +691.3 ps; hold func and capture +34.0 / +20.6 / +10.0 ps, shift +34.0 / +20.6 / +8.2 ps (SS / TT / FF), TNS 0 | r09 whole run, `6956eb1` |
-| routed setup and hold, r08 | 0 | setup func and capture +13.3 / +138.8 / +203.6 ps, shift +503.9 / +624.6 / +691.3 ps; hold func and capture +33.7 / +18.7 / +7.7 ps, shift +33.7 / +20.3 / +6.7 ps (SS / TT / FF) | r08 slack check, `c63caa9` |
-| insertion delay at SS, clk_core / clk_fl | 350 ps | r09: 350.5 / 336.1 ps on routed parasitics (TT 266.1 / 252.4, FF 220.4 / 207.2) | r09, `scripts/check_clock_tree.tcl` |
-| skew, clk_core / clk_fl, SS | 80 ps | r09: 49.7 / 41.2 ps (TT 42.7 / 32.2, FF 39.3 / 27.6); r08: 76.1 / 41.2 ps | r09, `scripts/check_clock_tree.tcl` |
-| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | r09: clk_core 31.1 ps, clk_fl 36.2 ps at SS, none over at any corner (r08: clk_core 57.86 ps) | r09 whole run |
-| slew | 320 ps | r09: 7 pins of one net over, worst 341.1 ps at FF (r08: none over, worst 311.9 ps) | r09 whole run; r08 whole run |
-| clock pin slew | 60 ps at TT | r09: worst 22.5 ps at TT, none over | r09 whole run |
-| static IR drop per rail | 2% | VDD 1.13% (7.88 mV), VSS 1.30% (9.12 mV) | r09 whole run |
-| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r09 whole run |
-| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r09 whole run |
-| workload power | recorded | 115.6 mW | r09 whole run |
-| SLVT share of cells | 35% | 8.35%, 8,567 of 102,657 instances | r09 netlist |
-| scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed | r09 netlist (`scripts/check_scan.sh`) |
-| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.6% / 52.9% at SS and 50.3% at FF, 133 of 133 instances annotated | r09 (`scripts/check_pulses.sh`, untimed and `--timed`) |
-| view check | pass | 18 of 18 items | r09 views (`make check-views`) |
+| routed setup and hold, r10 | 0 | setup func and capture +14.4 / +174.2 / +246.2 ps, shift +488.3 / +611.7 / +680.5 ps; hold func and capture +34.8 / +20.1 / +10.1 ps, shift +34.8 / +19.0 / +9.4 ps (SS / TT / FF), TNS 0 | r10 whole run, `30a54c6` |
+| insertion delay at SS, clk_core / clk_fl | 350 ps | r10: 351.6 / 366.4 ps on routed parasitics; r09: 350.5 / 336.1 ps | r10, r09, `scripts/check_clock_tree.tcl` |
+| skew, clk_core / clk_fl, SS | 80 ps | r10: 60.4 / **81.5 ps, over** (clk_fl's reset synchronizer at 415.1 ps); r09: 49.7 / 41.2 ps | r10, r09, `scripts/check_clock_tree.tcl` |
+| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | r10: clocks check 27 of 27, no port register over at any corner | r10 whole run |
+| slew | 320 ps | r10: none over (electrical 19 of 19); r09: 7 pins of one 64-load net over, worst 341.1 ps at FF | r10 whole run; r09 whole run |
+| clock pin slew | 60 ps at TT | r10: worst 26.5 ps, none over | r10 whole run |
+| static IR drop per rail | 2% | r10: worst rail 1.30% (9.11 mV); r09: VDD 1.13%, VSS 1.30% | r10 whole run; r09 |
+| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r10 whole run |
+| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r10 whole run |
+| workload power | recorded | 115.3 mW | r10 whole run |
+| SLVT share of cells | 35% | 7.87%, 8,143 of 103,434 instances | r10 netlist |
+| scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed | r10 netlist (`scripts/check_scan.sh`) |
+| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.5% / 53.2% at SS and 50.3% at FF, 133 of 133 instances annotated | r10 (`scripts/check_pulses.sh`, untimed and `--timed`) |
+| view check | pass | every item, Liberty within 0.000 ps of flat timing | r10 views (`make check-views`) |
 | control outputs known after reset | all | all 24 bits | synthesized netlist of the frozen RTL, rerun at r09 (`scripts/check_reset_x.sh`) |
-| cells | about 50,000 | 96,150 synthesized, 102,657 in the routed netlist | r09 |
+| cells | about 50,000 | 96,150 synthesized, 103,434 placed in the routed database | r10 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; the survivors are listed below | `signoff run --only lock,design,bench,coverage,mutants` on `d83d443`; CI runs it |
 | coverage, lines / branches | 90% | 99.17% / 98.77% | same run |
 
@@ -65,30 +61,35 @@ review or a failing test.
 
 Closed: the specification, interface and review table; both protocol models;
 the RTL at full size; the testbench (coverage and mutants passing, in CI);
-the three-mode constraints; the flow to a routed database and a GDS; routed
-setup and hold in every mode and corner; clock pin slew and port skew
-(r09); static IR drop; drc, routing rules and lvs; the view writer and view check; the timed pulse
-check; the scan, reset and floorplan checks.
+the three-mode constraints; the flow from an empty build folder to a routed
+database and a GDS; the whole `signoff run`, SIGNOFF PASS on r10 with
+routed setup and hold in every mode and corner, slew, clock pin slew, port
+skew, static IR drop, drc, routing rules and lvs; the view writer and view
+check; the timed pulse check; the scan and floorplan checks.
 
-Open, each with its figure in `signoff/pending` where sign-off judges it:
+Open:
 
-- Slew (r09): 7 pins of `net14292`, the far loads of a 64-load net driven
-  by `place14293` (BUFx10, SLVT already), reach 341.1 ps at FF, 326.9 ps at
-  TT and 324.6 ps at SS against 320 ps. r08 routed the same net at
-  306.1 ps. The cure is a fanout limit at the placement repair or buffer
-  insertion on the routed database; neither has been run.
-- clk_fl's mean insertion delay at SS is 336.1 ps on routed parasitics
-  against 350 ps (r09, whose tree is r08's; r06: 340.3 ps). The own
-  clock-tree check passes it within its 40 ps tolerance.
-- The ECO round does not insert buffers on the routed database: the
-  detailed router over r06's routed die for 10 changed nets held 41.1 GB at
-  30% of its first pass at 8 threads, against the machine's 48 GB
-  (`runs/r06_closure.rst`); full detailed routing of r09 peaked at 41.6 GB
-  (2 h 18 min). It swaps thresholds only.
-- r09 is r08's build continued from its clock-tree database; no run has
-  gone from an empty build folder to SIGNOFF PASS. Release 1.0 has not been
-  made: `signoff run --release` was stopped once the whole run's
-  electrical check had failed.
+- The own clock-tree check fails on r10 at SS: clk_fl's window is 81.5 ps
+  wide against 80 ps, from 333.6 ps to the reset synchronizer
+  `u_fl_reset.u_sync` at 415.1 ps, and its mean is 366.4 ps against
+  350 ps. r10's post-clock-tree chain aimed clk_fl 14 ps over the target,
+  since r06 and r08 had routed it 11 to 17 ps under their estimate; r10 did
+  not drop, so the offset is taken out again (flow after `30a54c6`, not yet
+  run). The reset synchronizer sits on a leaf 26 um from the
+  clock root that the H-tree reaches from its top; the step that feeds such
+  a leaf from the root looked only within 25 um, and looks within 40 um in
+  the head's flow, not yet run (`runs/r10_fanout_limit.rst`).
+- Release 1.0 has not been made: `signoff run --release` has not run, and
+  the flow at the head of the branch, without the clk_fl offset, has not
+  been built and signed off.
+- The ECO round does not insert buffers on the routed database. Detailed
+  routing of r10 held 36 GB from the end of its first pass to its end
+  (peak 41.0 GB, 2 h 32 min at 8 threads), and a rerouting ECO on r06 held
+  41.1 GB at 30% of its first pass, against the machine's 48 GB
+  (`runs/r06_closure.rst`, `runs/r10_fanout_limit.rst`). It swaps
+  thresholds only; the fanout limit and the repair margins at global route
+  carry slew and hold.
+- clk_fl's mean insertion delay: r09 336.1 ps, r10 366.4 ps against 350 ps.
 
 Mutants that survive the bench (r06 RTL), as the mutants check names them:
 
