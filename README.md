@@ -65,7 +65,7 @@ the three-mode constraints; the flow from an empty build folder to a routed
 database and a GDS; the whole `signoff run`, SIGNOFF PASS on r10 with
 routed setup and hold in every mode and corner, slew, clock pin slew, port
 skew, static IR drop, drc, routing rules and lvs; the view writer and view
-check; the timed pulse check; the scan and floorplan checks.
+check; the timed pulse check; the scan, reset and floorplan checks.
 
 Open:
 
