@@ -52,7 +52,7 @@ report, a review or a failing test.
 | scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed | r10 netlist (`scripts/check_scan.sh`) |
 | capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.5% / 53.2% at SS and 50.3% at FF, 133 of 133 instances annotated | r10 (`scripts/check_pulses.sh`, untimed and `--timed`) |
 | view check | pass | every item, Liberty within 0.000 ps of flat timing | r10 views (`make check-views`) |
-| control outputs known after reset | all | all 24 bits | synthesized netlist of the frozen RTL, rerun at r09 (`scripts/check_reset_x.sh`) |
+| control outputs known after reset | all | all 24 bits | synthesized netlist of the frozen RTL, rerun at r10 (`scripts/check_reset_x.sh`) |
 | cells | about 50,000 | 96,150 synthesized, 103,434 placed in the routed database | r10 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; the survivors are listed below | `signoff run --only lock,design,bench,coverage,mutants` on `d83d443`; CI runs it |
 | coverage, lines / branches | 90% | 99.17% / 98.77% | same run |
