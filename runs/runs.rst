@@ -216,3 +216,21 @@ has a record beside this table.
      - 0
      - pass
      - 103,434 in the netlist
+   * - r11
+     - feed chain for late leaves within 40 um of the clock root, clk_fl aimed at 350 ps; from r10's placement
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - r11
+     -
+     - release run: SIGNOFF PASS with ``--release``, 29 passed; every own check passes (clk_fl 356.3 ps mean, 48.5 ps skew at SS)
+     - +15.8
+     - 0
+     - +8.0 (shift, FF)
+     - 0
+     - pass
+     - 103,318 in the netlist
