@@ -11,85 +11,94 @@ hooks.
 
 ![layout](runs/layout.png)
 
-The picture is r10's routed GDS, signal metal M2 to M7, drawn by `make layout-image`.
+The picture is r11's routed GDS, signal metal M2 to M7, drawn by `make layout-image`.
 
-r10 is the whole flow built by `make gds` from an empty build folder on
-commit `30a54c6` (RTL of `2abf1b4`), with a 32-pin fanout limit for the
-repairs and clk_fl's delay chain aimed at its routed mean
-(`runs/r10_fanout_limit.rst`). The whole `signoff run --record` of r10 on
-`30a54c6` ended SIGNOFF PASS, 28 checks passed (46 min, 13.2 GB); the own clock-tree check fails on clk_fl, 81.5 ps of skew at SS against 80 ps, so the block is not yet released. r09 had failed electrical alone, on 7 pins of a
-64-load net up to 341.1 ps at FF; r10 has no net over 32 pins and passes
-electrical 19 of 19. The table gives each target with its best measured
-figure and the run and commit that measured it; "r06 ECO" is the whole run
-of r06's ECO variant. The RTL was frozen at `d69e463` and changed once
-since, at `2abf1b4`, for review finding R23 (`ahb_hreadyout` high in
-reset, as AHB-Lite requires). Any further RTL change needs a reason from a
-report, a review or a failing test.
+## Release 1.0
+
+Release 1.0 is commit `e6ff39f`. Its layout is r11: the flow of that
+commit from the clock tree step to the GDS at 8 threads, started on r10's
+placed database. The synthesis, floorplan and placement inputs of
+`e6ff39f` have the same content as r10's (flow `67b9d4f`), which built
+those stages from an empty build folder. On r11,
+`signoff run signoff/canberra_fs.toml --release -j 10` in a clean
+worktree of `e6ff39f` ended **SIGNOFF PASS, 29 checks passed** (59 min 2 s,
+11.3 GB). Every own check passed on r11: clock tree at SS, TT and FF,
+capture pulses untimed and timed at SS and FF, scan, reset to known
+outputs, floorplan, and the view check on the views that `make views`
+wrote. The release record, with each step's time and peak memory, is
+`runs/r11_release.rst`. `runs/signoff.csv` holds r10's figures; the
+release run's record check found r11's within 2% of them.
+
+Not done for the release, and said plainly: the layout was not built by
+one `make signoff` from an empty build folder (r11 reused r10's placed
+database), and the release run was `--release`, not the `--record` run
+that `make signoff` starts.
+
+## Targets
+
+Each target against r11's figure, from the release run on `e6ff39f`
+unless the row names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed. r09: FAIL on electrical only | r10 whole run, `30a54c6`; r09, `6956eb1` |
-| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | r06 ECO, bench `test=workload` |
-| fill bandwidth, pages interleaved | recorded | 23.014 GB/s | r06 ECO, bench `test=interleaved` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults | r11 release run, `e6ff39f` |
+| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | r11 release run, bench `test=workload` |
+| fill bandwidth, pages interleaved | recorded | 23.014 GB/s | r11 release run, bench `test=interleaved` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote`, in CI |
-| die outline | 2:1, long edge north | 327.78 x 163.89 um | r06 ECO |
-| die area | at most 53,720 um2 | 53,719.9 um2 | r06 ECO |
-| utilization of the core | 54% | 54.13% routed (sign-off), 52.8% cells, taps and macros (floorplan check) | r05, `1d53e32` |
-| routed setup, func / shift / capture, SS | 0 | +19.8 / +508.4 / +19.8 ps, TNS 0 | r06 ECO |
-| routed setup, TT and FF | 0 | func +153.7 / +219.8 ps, shift +627.9 / +693.9 ps, capture as func | r06 ECO |
-| routed hold, SS / TT / FF | 0 | func and capture +31.0 / +20.0 / +10.0 ps; shift +31.0 / +20.0 / +4.7 ps (-3.3 ps at FF before the ECO round) | r06 ECO; r06 router |
-| routed setup and hold, r10 | 0 | setup func and capture +14.4 / +174.2 / +246.2 ps, shift +488.3 / +611.7 / +680.5 ps; hold func and capture +34.8 / +20.1 / +10.1 ps, shift +34.8 / +19.0 / +9.4 ps (SS / TT / FF), TNS 0 | r10 whole run, `30a54c6` |
-| insertion delay at SS, clk_core / clk_fl | 350 ps | r10: 351.6 / 366.4 ps on routed parasitics; r09: 350.5 / 336.1 ps | r10, r09, `scripts/check_clock_tree.tcl` |
-| skew, clk_core / clk_fl, SS | 80 ps | r10: 60.4 / **81.5 ps, over** (clk_fl's reset synchronizer at 415.1 ps); r09: 49.7 / 41.2 ps | r10, r09, `scripts/check_clock_tree.tcl` |
-| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | r10: clocks check 27 of 27, no port register over at any corner | r10 whole run |
-| slew | 320 ps | r10: none over (electrical 19 of 19); r09: 7 pins of one 64-load net over, worst 341.1 ps at FF | r10 whole run; r09 whole run |
-| clock pin slew | 60 ps at TT | r10: worst 26.5 ps, none over | r10 whole run |
-| static IR drop per rail | 2% | r10: worst rail 1.30% (9.11 mV); r09: VDD 1.13%, VSS 1.30% | r10 whole run; r09 |
-| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r10 whole run |
-| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r10 whole run |
-| workload power | recorded | 115.3 mW | r10 whole run |
-| SLVT share of cells | 35% | 7.87%, 8,143 of 103,434 instances | r10 netlist |
-| scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed | r10 netlist (`scripts/check_scan.sh`) |
-| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.5% / 53.2% at SS and 50.3% at FF, 133 of 133 instances annotated | r10 (`scripts/check_pulses.sh`, untimed and `--timed`) |
-| view check | pass | every item, Liberty within 0.000 ps of flat timing | r10 views (`make check-views`) |
-| control outputs known after reset | all | all 24 bits | synthesized netlist of the frozen RTL, rerun at r10 (`scripts/check_reset_x.sh`) |
-| cells | about 50,000 | 96,150 synthesized, 103,434 placed in the routed database | r10 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; the survivors are listed below | `signoff run --only lock,design,bench,coverage,mutants` on `d83d443`; CI runs it |
-| coverage, lines / branches | 90% | 99.17% / 98.77% | same run |
+| die outline | 2:1, long edge north | 327.78 x 163.89 um | r11 release run |
+| die area | at most 53,720 um2 | 53,719.9 um2 | r11 release run |
+| utilization of the core | 54% | 54.18% routed (sign-off) | r11 release run |
+| routed setup, SS / TT / FF | 0 | func and capture +15.8 / +173.3 / +247.8 ps; shift +507.7 / +626.8 / +692.8 ps; TNS 0 | r11 release run |
+| routed hold, SS / TT / FF | 0 | func and capture +35.4 / +20.0 / +10.0 ps; shift +35.4 / +20.0 / +8.0 ps | r11 release run |
+| insertion delay at SS, clk_core / clk_fl | 350 ps | 351.0 / 356.3 ps on routed parasitics | r11, `make check-clock-tree` |
+| skew, clk_core / clk_fl, SS / TT / FF | 80 ps | clk_core 58.8 / 50.1 / 45.4 ps, clk_fl 48.5 / 37.5 / 31.4 ps | r11, `make check-clock-tree` |
+| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | clk_core 28.8 ps at SS in func; clk_fl 9.9 ps at SS in func; clocks check pass, 27 of 27 items | r11 release run |
+| slew | 320 ps | none over; worst 298.4 / 260.5 / 255.6 ps at SS / TT / FF; electrical 19 of 19 | r11 release run |
+| clock pin slew | 60 ps at TT | worst 26.5 ps, none over | r11 release run |
+| static IR drop per rail | 2% | VDD 1.13% (7.89 mV), VSS 1.30% (9.11 mV) | r11 release run |
+| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r11 release run |
+| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r11 release run |
+| workload power | recorded | 115.3 mW | r11 release run |
+| SLVT share of cells | 35% | 7.86%, 8,125 of 103,318 instances | r11 netlist |
+| scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed over 2,595 shifts | r11 netlist (`make check-scan`) |
+| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.5% / 52.9% at SS and 50.3% at FF, 131 of 131 instances and 195 of 195 wires annotated | r11 (`make check-pulses`, untimed and `--timed`) |
+| view check | pass | 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner | r11 views (`make check-views`) |
+| control outputs known after reset | all | all 24 bits, 917 samples | synthesized netlist of the frozen RTL, run at r11 (`make check-reset-x`) |
+| floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 52.8% (cells, taps and macros), SLVT 6.4% at placement, 16 chains spread 0.1% | r11's placed database (r10's), `make check-floorplan` |
+| cells | about 50,000 | 96,150 synthesized, 103,318 placed in the routed database | r11 release run |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; the survivors are listed below | r11 release run; CI runs it |
+| coverage, lines / branches | 90% | 99.17% / 98.77% | r11 release run |
 
 ## Status
 
-Closed: the specification, interface and review table; both protocol models;
-the RTL at full size; the testbench (coverage and mutants passing, in CI);
-the three-mode constraints; the flow from an empty build folder to a routed
-database and a GDS; the whole `signoff run`, SIGNOFF PASS on r10 with
-routed setup and hold in every mode and corner, slew, clock pin slew, port
-skew, static IR drop, drc, routing rules and lvs; the view writer and view
-check; the timed pulse check; the scan, reset and floorplan checks.
+Closed: the specification, interface and review table; both protocol
+models; the RTL at full size; the testbench (coverage and mutants passing,
+in CI); the three-mode constraints; the flow to a routed database and a
+GDS; `signoff run --release`, SIGNOFF PASS on r11 with routed setup and
+hold in every mode and corner, slew, clock pin slew, port skew, static IR
+drop, drc, routing rules and lvs; the own clock-tree check at every corner;
+the view writer and view check; the timed pulse check; the scan, reset and
+floorplan checks.
 
 Open:
 
-- The own clock-tree check fails on r10 at SS: clk_fl's window is 81.5 ps
-  wide against 80 ps, from 333.6 ps to the reset synchronizer
-  `u_fl_reset.u_sync` at 415.1 ps, and its mean is 366.4 ps against
-  350 ps. r10's post-clock-tree chain aimed clk_fl 14 ps over the target,
-  since r06 and r08 had routed it 11 to 17 ps under their estimate; r10 did
-  not drop, so the offset is taken out again (flow after `30a54c6`, not yet
-  run). The reset synchronizer sits on a leaf 26 um from the
-  clock root that the H-tree reaches from its top; the step that feeds such
-  a leaf from the root looked only within 25 um, and looks within 40 um in
-  the head's flow, not yet run (`runs/r10_fanout_limit.rst`).
-- Release 1.0 has not been made: `signoff run --release` has not run, and
-  the flow at the head of the branch, without the clk_fl offset, has not
-  been built and signed off.
 - The ECO round does not insert buffers on the routed database. Detailed
-  routing of r10 held 36 GB from the end of its first pass to its end
-  (peak 41.0 GB, 2 h 32 min at 8 threads), and a rerouting ECO on r06 held
-  41.1 GB at 30% of its first pass, against the machine's 48 GB
-  (`runs/r06_closure.rst`, `runs/r10_fanout_limit.rst`). It swaps
-  thresholds only; the fanout limit and the repair margins at global route
-  carry slew and hold.
-- clk_fl's mean insertion delay: r09 336.1 ps, r10 366.4 ps against 350 ps.
+  routing of r11 held 37 to 39 GB from the end of its first pass to its end
+  (peak 41.6 GB, 2 h 32 min at 8 threads), as r10 did, and a rerouting ECO
+  on r06 held 41.1 GB at 30% of its first pass, against the machine's 48 GB
+  (`runs/r06_closure.rst`, `runs/r10_fanout_limit.rst`,
+  `runs/r11_release.rst`). What the router keeps after its first pass has
+  not been found. The round swaps thresholds only; the fanout limit and
+  the repair margins at global route carry slew and hold.
+- clk_fl's mean insertion delay at SS is 356.3 ps, 6.3 ps over the 350 ps
+  target and inside the check's 40 ps band; clk_core's is 351.0 ps. The
+  clock tree step's chain logged clk_fl at 347.2 ps on the placement
+  estimate, and the clock-tree check read 365.1 ps on that step's own
+  database; the cause of that gap is not found.
+- The layout of the release was not built from an empty build folder in one
+  run, and `make signoff` (the `--record` run with the own checks) was not
+  run on it; see Release 1.0.
+- Mutant 102 survives (below).
 
 Mutants that survive the bench (r06 RTL), as the mutants check names them:
 
@@ -104,7 +113,13 @@ port, so mutant 102 stays; its table of requests meeting on one resource has
 no row for that case.
 The block is about 100,000 instances against the 50,000 estimated.
 
-## Use
+## Build, test and hand-off
+
+The RTL was frozen at `d69e463` and changed once since, at `2abf1b4`, for
+review finding R23 (`ahb_hreadyout` high in reset, as AHB-Lite requires).
+Any further RTL change needs a reason from a report, a review or a failing
+test.
+
 
 The test command, which CI runs, is
 
@@ -119,9 +134,10 @@ netlist, SPEF, the three mode SDCs and the pin file) under `build/views`.
 `make check-views` reads the views back against the RTL ports, the pin
 plan, the netlist and flat timing of the routed database (within 2 ps), and
 `make check-pulses` runs the capture pulse check untimed and with SDF at SS
-and FF. The view writer, the view check and the scan check ran on r06's
-routed database after its ECO round, and the timed pulse check on r06's
-routed database before it.
+and FF. The view writer, the view check, the scan check and the timed pulse check
+ran on r11's routed database after its ECO round.
+`signoff run signoff/canberra_fs.toml --release` runs the release bars,
+with nothing open allowed.
 `make model` runs the two Murphi protocol models.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
