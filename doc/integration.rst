@@ -7,33 +7,22 @@ ports is given in the Canberra-FS interface, and its structure in the
 Canberra-FS specification. These notes give what the chip must provide
 around the block and what it receives.
 
-The block is not signed off. Every measured figure below names the run that
-produced it in parentheses. The current figures come from r09, built from
-the RTL of ``2abf1b4`` with the flow of ``923c895``: r08's placement and
-clock tree, routed again after the clock-leaf split was changed. The whole
-``signoff run`` of r09 failed only the electrical check, on 7 pins of one
-net over the slew limit, listed under Departures and open items (r09).
-r10, the whole flow from an empty build folder with a 32-pin fanout
-limit for the repairs, is the newest run: its whole ``signoff run`` ended
-SIGNOFF PASS (28 checks), with setup +14.4 ps and hold +9.4 ps at worst,
-no pin over the slew limit, worst IR drop 1.30% and 115.3 mW (r10). Its
-clk_fl tree misses the own clock-tree check (mean 366.4 ps, window 81.5 ps
-at SS against 80 ps) and its flow is not the head's, so the tables below
-keep r09's figures until a run of the head's flow signs off.
-Figures marked r05, r06 or r08 come from those earlier runs; "r06,
-router's database" marks the whole run of r06's routed database before its
-ECO round.
+The block is released as 1.0 at commit ``e6ff39f``. Every measured figure
+below names the run that produced it in parentheses. The current figures
+come from r11, the flow of ``e6ff39f`` (RTL of ``2abf1b4``) from the clock
+tree step to the GDS, started on r10's placed database, whose inputs are the
+same. ``signoff run --release`` on r11 ended SIGNOFF PASS, 29 checks passed, and every own check of
+the project passed on it (r11). Figures marked r05, r06, r09 or r10 come
+from those earlier runs.
 
 Views
 -----
 
 ``make views`` writes every view under ``build/views`` from the routed
 database after its ECO round, one OpenROAD session for each corner and for
-each mode. ``make check-views`` reads them back. The r05 views were written
-by the earlier writer (a Liberty view at SS and FF only, one SPEF, and the
-project's SDC files copied). The views of r09 were written from r09's
-database after its ECO round, and the view check passed 18 of 18 items,
-each Liberty view within 0.000 ps of flat timing (r09).
+each mode. ``make check-views`` reads them back. The views of r11 were
+written from r11's database after its ECO round in 15 min 48 s, and the view
+check passed 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner (r11).
 
 ========  ===========================================================  ==========================================================================
 view      files                                                        contents
@@ -58,10 +47,10 @@ Outline and pins
 ==========================  ================================  =====
 quantity                    value                             run
 ==========================  ================================  =====
-die                         327.78 x 163.89 um, 53,719.9 um2  r06
-core                        323.46 x 159.57 um, 51,614.5 um2  r06
-utilization of the core     54.13% after routing              r05
-cells in the routed netlist 102,657                           r09
+die                         327.78 x 163.89 um, 53,719.9 um2  r11
+core                        323.46 x 159.57 um, 51,614.5 um2  r11
+utilization of the core     54.18% after routing              r11
+cells in the routed netlist 103,318                           r11
 signal layers               M1 to M7
 supply layers               M8 and M9
 ==========================  ================================  =====
@@ -154,55 +143,57 @@ derates (``scripts/check_clock_tree.tcl``).
      - run
    * - clk_core
      - SS
-     - 350.5 ps (332.4 to 382.0 ps)
-     - 49.7 ps
-     - r09
+     - 351.0 ps (321.5 to 380.3 ps)
+     - 58.8 ps
+     - r11
    * - clk_core
      - TT
-     - 266.1 ps (251.5 to 294.2 ps)
-     - 42.7 ps
-     - r09
+     - 266.2 ps (243.4 to 293.5 ps)
+     - 50.1 ps
+     - r11
    * - clk_core
      - FF
-     - 220.4 ps (207.7 to 247.0 ps)
-     - 39.3 ps
-     - r09
+     - 220.4 ps (201.5 to 246.8 ps)
+     - 45.4 ps
+     - r11
    * - clk_fl
      - SS
-     - 336.1 ps (330.5 to 371.7 ps)
-     - 41.2 ps
-     - r09
+     - 356.3 ps (324.1 to 372.5 ps)
+     - 48.5 ps
+     - r11
    * - clk_fl
      - TT
-     - 252.4 ps (247.6 to 279.8 ps)
-     - 32.2 ps
-     - r09
+     - 267.7 ps (243.6 to 281.1 ps)
+     - 37.5 ps
+     - r11
    * - clk_fl
      - FF
-     - 207.2 ps (202.7 to 230.2 ps)
-     - 27.6 ps
-     - r09
+     - 220.2 ps (200.7 to 232.0 ps)
+     - 31.4 ps
+     - r11
    * - hclk
      - every corner
-     - not measured by this check; port registers' mean 194.3 ps at SS in func (r09)
+     - not measured by this check; port registers' mean 196.2 ps at SS in func (r11)
      - not measured
-     - r09
+     - r11
    * - scan_clk
      - every corner
-     - not measured by this check; port registers' mean 373.4 ps at SS in shift (r09)
+     - not measured by this check; port registers' mean 374.7 ps at SS in shift (r11)
      - not measured
-     - r09
+     - r11
 
-clk_fl's mean at SS stands 13.9 ps under the 350 ps target on the routed
-parasitics (r09, whose tree is r08's). The latest clk_fl sinks are the two
-flops of the reset synchronizer ``u_core_reset_fl.u_sync`` (371.7 ps at
-SS). The latest clk_core sink is ``u_staging.u_fill.entries[2][224]``
-(382.0 ps at SS) (r09).
+clk_fl's mean at SS stands 6.3 ps over the 350 ps target on the routed
+parasitics, and clk_core's 1.0 ps over it (r11). The earliest sink of both
+clocks is a single flop on an upper level of the tree
+(``u_fragment_fifo.u_tags.entries[8][0]`` for clk_fl,
+``u_fragment_fifo.u_read_side.fetch_tag[0]`` for clk_core); the latest are
+an SRAM write clock (``u_fragment_fifo.g_lane[3]``, 372.5 ps at SS) and
+``u_staging.u_fill.entries[2][212]`` (380.3 ps at SS) (r11).
 
 The registers on port paths must lie within 5% of the period or 30 ps of
 their clock's mean arrival at every corner. The sign-off run's clocks check
-reads, at SS in func, 31.1 ps for clk_core (``u_staging.u_fill.entries[2][224]``, limit 55.55 ps), 36.2 ps for clk_fl (``u_core_reset_fl.u_sync.q``, limit 50 ps) and 6.9 ps for hclk (limit 125 ps), with no port register over at any corner (r09). No clock pin sees an edge slower
-than 22.5 ps at TT, against 60 ps (r09).
+reads, at SS in func, 28.8 ps for clk_core (``u_staging.u_fill.entries[2][212]``, limit 55.55 ps), 9.9 ps for clk_fl (``u_fragment_fifo.u_write_side.write_data[219]``, limit 50 ps) and 3.8 ps for hclk (limit 125 ps), with no port register over at any corner (r11). No clock pin sees an edge slower
+than 26.5 ps at TT, against 60 ps (r11).
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip must balance each partner's clock against the mean insertion delay
@@ -214,7 +205,7 @@ the difference from the setup budget outside the block. One that arrives
 earlier must be covered by the partner's own hold margin, because the block
 assumes a minimum outside delay of 0 ps. For hclk and scan_clk the
 port registers' mean arrival of the sign-off run's clocks check stands in
-the table (r09).
+the table (r11).
 
 Port budgets
 ------------
@@ -275,7 +266,7 @@ clocked port.
 The table gives the worst slack of the paths that start at an input port or
 end at an output port of each interface, in func, as printed by
 ``scripts/port_margins.py`` from the timer's endpoint tables of the slack
-check of the whole sign-off run of r09's routed database after its ECO round (r09). Capture has the
+check of the release run on r11's routed database after its ECO round (r11). Capture has the
 same figures there, and every port path has at least the block's worst
 slack of the same mode and corner.
 
@@ -290,52 +281,49 @@ slack of the same mode and corner.
      - hold TT
      - hold FF
    * - request and promote
-     - +250.7 ps (r09)
-     - +353.0 ps (r09)
-     - +411.4 ps (r09)
-     - +64.0 ps (r09)
-     - +34.2 ps (r09)
-     - +17.4 ps (r09)
+     - +195.4 ps (r11)
+     - +338.5 ps (r11)
+     - +413.5 ps (r11)
+     - +70.4 ps (r11)
+     - +39.0 ps (r11)
+     - +19.1 ps (r11)
    * - fill
-     - +19.3 ps (r09)
-     - +151.3 ps (r09)
-     - +212.2 ps (r09)
-     - +106.0 ps (r09)
-     - +72.0 ps (r09)
-     - +51.5 ps (r09)
+     - +27.3 ps (r11)
+     - +173.3 ps (r11)
+     - +247.8 ps (r11)
+     - +106.8 ps (r11)
+     - +72.6 ps (r11)
+     - +52.4 ps (r11)
    * - command
-     - +32.1 ps (r09)
-     - +184.6 ps (r09)
-     - +270.4 ps (r09)
-     - +60.2 ps (r09)
-     - +32.9 ps (r09)
-     - +17.8 ps (r09)
+     - +29.1 ps (r11)
+     - +194.4 ps (r11)
+     - +286.6 ps (r11)
+     - +60.7 ps (r11)
+     - +34.2 ps (r11)
+     - +19.2 ps (r11)
    * - fragment return
-     - +24.3 ps (r09)
-     - +144.6 ps (r09)
-     - +208.9 ps (r09)
-     - +47.6 ps (r09)
-     - +24.7 ps (r09)
-     - +12.2 ps (r09)
+     - +100.3 ps (r11)
+     - +253.2 ps (r11)
+     - +329.6 ps (r11)
+     - +49.4 ps (r11)
+     - +30.5 ps (r11)
+     - +16.4 ps (r11)
    * - AHB
-     - +748.2 ps (r09)
-     - +938.3 ps (r09)
-     - +1042.9 ps (r09)
-     - +51.0 ps (r09)
-     - +30.6 ps (r09)
-     - +15.5 ps (r09)
+     - +762.9 ps (r11)
+     - +943.2 ps (r11)
+     - +1042.0 ps (r11)
+     - +47.2 ps (r11)
+     - +26.8 ps (r11)
+     - +13.6 ps (r11)
 
-The fill interface has the smallest setup margin at SS (+19.3 ps), and
-the fragment-return interface the smallest hold margin at FF (+12.2 ps):
-a flash back end whose clock reaches its fragment registers more than
-12 ps after the mean clk_fl insertion delay breaks hold at the fast corner
-(r09).
+The fill interface has the smallest setup margin at SS (+27.3 ps), and
+the AHB port the smallest hold margin at FF (+13.6 ps), then the fragment
+return (+16.4 ps): a flash back end whose clock reaches its fragment
+registers more than 16 ps after the mean clk_fl insertion delay breaks hold
+at the fast corner (r11).
 
-In shift the block's worst setup slack is +503.9 ps at SS, +624.6 ps at TT
-and +691.3 ps at FF, and its worst hold slack +34.0 ps at SS, +20.6 ps at
-TT and +8.2 ps at FF, on the ``ahb_hrdata`` output hold (r09). In r06 the
-shift output hold of ``ahb_hrdata[26]`` at FF stood at -3.3 ps before the
-ECO round (r06, router's database), and the round's RVT swaps closed it.
+In shift the block's worst setup slack is +507.7 / +626.8 / +692.8 ps at SS / TT / FF,
+and its worst hold slack +35.4 / +20.0 / +8.0 ps (r11).
 
 Resets
 ------
@@ -482,16 +470,16 @@ what the chip's own budget leaves after the block's drop.
      - run
    * - VDD
      - 14 mV (2%)
-     - 7.88 mV (1.13%)
-     - 6.12 mV
-     - r09
+     - 7.89 mV (1.13%)
+     - 6.11 mV
+     - r11
    * - VSS
      - 14 mV (2%)
-     - 9.12 mV (1.30%)
-     - 4.88 mV
-     - r09
+     - 9.11 mV (1.30%)
+     - 4.89 mV
+     - r11
 
-The workload power was 115.6 mW at TT (r09).
+The workload power was 115.3 mW at TT (r11).
 
 Test
 ----
@@ -515,7 +503,7 @@ balance                             981 against 980 flops (0.1%), limit 5%      
 shift cycles per load               981, 9.81 us at 100 MHz                        r05
 all chains flushed on the netlist   pass                                           r05
 lockup latches                      not recorded                                   r05
-16 chains, flushed                  980 to 981 flops each, 2,595 shifts, pass      r09
+16 chains, flushed                  980 to 981 flops each, 2,595 shifts, pass      r11
 ==================================  =============================================  =====
 
 A chain passes from one clock tree to another only through a lockup latch,
@@ -552,12 +540,12 @@ their functional rate throughout:
 The hclk domain captures on a scan_clk pulse with ``scan_en`` low, outside
 a trigger burst. Crossings between domains are not captured at speed, and
 the capture-mode constraints say so. The netlist simulation counted two
-pulses per trigger in the selected domain and none in the other (r09).
-The timed run, with SDF from the same routed database at SS and FF and 133
-of 133 instances and 197 of 197 wires annotated, measured an interval of
+pulses per trigger in the selected domain and none in the other (r11).
+The timed run, with SDF from the same routed database at SS and FF and 131
+of 131 instances and 195 of 195 wires annotated, measured an interval of
 1.1110 ns in clk_core and 1.0000 ns in clk_fl at the flop and the SRAM
-clock pins. Each high time was at least 52.6% of the period in clk_core and
-52.9% in clk_fl at SS, and at least 50.3% at FF (r09).
+clock pins. Each high time was at least 52.5% of the period in clk_core and
+52.9% in clk_fl at SS, and at least 50.3% in both at FF (r11).
 
 Estimates
 ---------
@@ -577,8 +565,8 @@ Departures and open items
      - figure
      - run
    * - whole sign-off
-     - SIGNOFF FAIL on the electrical check only, so the block is not signed off: 7 pins of ``net14292`` (64 loads, driven by ``place14293``) over 320 ps, worst 341.1 ps at FF, 326.9 ps at TT, 324.6 ps at SS; the ECO round swaps thresholds only and cannot buffer it on the routed database. r08 had that net at 306.1 ps and failed only clocks
-     - r09, r08
+     - SIGNOFF PASS, 29 checks passed with ``--release``; r09 failed electrical on 7 pins of one 64-load net, which the 32-pin fanout limit of r10 removed
+     - r11, r09, r10
    * - clock pin slew
      - 15 clk_core clock pins over 60 ps at TT in r06, worst 76.2 ps; none over from r08 on, after the leaf clustering within 15 um and the leaf split after global route
      - r06, r08, r09
@@ -589,8 +577,8 @@ Departures and open items
      - ``u_staging.u_fill.entries[1][144]``, behind a buffer in series that the leaf split after global route gave it, was clocked 57.86 ps after the port registers' mean at SS in r08, against 55.55 ps; r09 feeds that buffer beside the leaf's driver: 31.1 ps at SS, with no port register over (r09 whole run)
      - r08, r09
    * - clk_fl insertion delay at SS
-     - 336.1 ps on routed parasitics against the 350 ps target (clk_core 350.5 ps); both skews within the 80 ps window (r06: 340.3 ps)
-     - r09
+     - 356.3 ps on routed parasitics against the 350 ps target (clk_core 351.0 ps), inside the own check's 40 ps band; every sink within the 80 ps window at every corner (r11). r10 had 366.4 ps and an 81.5 ps window, from the reset synchronizer's leaf reached through the tree's top, which r11 feeds from the root
+     - r11, r10
    * - register port in reset
      - the r05 views hold ``ahb_hreadyout`` low in reset; from r06 on it is high through reset, as the interface describes
      - r05, r06
@@ -598,8 +586,8 @@ Departures and open items
      - by design, and against the rule that no port accepts a transfer while the logic behind it is in reset, the register port takes an address phase in the last hclk edge of its reset, as AHB-Lite requires
      -
    * - cell count
-     - 96,150 synthesized and 102,657 in the routed netlist, against about 50,000 estimated
-     - r09
+     - 96,150 synthesized and 103,318 in the routed netlist, against about 50,000 estimated
+     - r11
    * - interleaved fill rate
      - 23.014 GB/s against 28.8 GB/s for pages returned back to back, by architecture
      - r06
