@@ -44,16 +44,16 @@ with flat timing of the routed database at that corner, within 2 ps.
 Outline and pins
 ----------------
 
-==========================  ================================  =====
-quantity                    value                             run
-==========================  ================================  =====
-die                         327.78 x 163.89 um, 53,719.9 um2  r11
-core                        323.46 x 159.57 um, 51,614.5 um2  r11
-utilization of the core     54.18% after routing              r11
-cells in the routed netlist 103,318                           r11
-signal layers               M1 to M7
-supply layers               M8 and M9
-==========================  ================================  =====
+============================  ================================  =====
+quantity                      value                             run
+============================  ================================  =====
+die                           327.78 x 163.89 um, 53,719.9 um2  r11
+core                          323.46 x 159.57 um, 51,614.5 um2  r11
+utilization of the core       54.18% after routing              r11
+cells in the routed netlist   103,318                           r11
+signal layers                 M1 to M7
+supply layers                 M8 and M9
+============================  ================================  =====
 
 Every pin is on M5, 0.024 by 0.240 um, at the die edge. The pin file places
 them from the outline, so their positions below hold for every run with the
