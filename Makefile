@@ -78,7 +78,17 @@ check-clock-tree:
 
 own-checks: check-reset-x check-pulses check-scan check-clock-tree check-floorplan check-views
 
-# whole sign-off from a clean checkout: layout, views, the command and the own checks
-signoff: views
-	signoff run $(CONFIG) --record --out build/signoff/canberra_fs; status=$$?; \
-	$(MAKE) own-checks || status=1; exit $$status
+# whole sign-off from a clean checkout: the layout, then the command beside
+# the views and the own checks (the command reads the layout, not the views).
+# The command's output goes to build/signoff/canberra_fs.log and is printed
+# when it ends; any failure of the command or of an own check fails the target.
+SIGNOFF_CORES ?= 10
+signoff: gds
+	mkdir -p build/signoff
+	signoff run $(CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff/canberra_fs \
+	  >build/signoff/canberra_fs.log 2>&1 & run=$$!; status=0; \
+	{ $(MAKE) views && $(MAKE) check-views; } & views=$$!; \
+	$(MAKE) -k check-reset-x check-pulses check-scan check-clock-tree check-floorplan || status=1; \
+	wait $$views || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff/canberra_fs.log; exit $$status
