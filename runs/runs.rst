@@ -234,3 +234,21 @@ has a record beside this table.
      - 0
      - pass
      - 103,318 in the netlist
+   * - r12
+     - ``make signoff`` on a clean checkout of ``45b2795``, empty build folder
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - r12
+     -
+     - ``make signoff``: SIGNOFF FAIL, 27 passed, routing fails on one M4 spacing and end-of-line marker (VDD and net17239); every own check passes
+     - +10.8
+     - 0
+     - +6.4 (shift, FF)
+     - 0
+     - 1 (routing check)
+     - 103,378 in the netlist

@@ -34,6 +34,25 @@ one `make signoff` from an empty build folder (r11 reused r10's placed
 database), and the release run was `--release`, not the `--record` run
 that `make signoff` starts.
 
+## `make signoff` from an empty build folder (r12)
+
+r12 is `make signoff` on a clean checkout of `45b2795` (the release's flow,
+with the `signoff` target running the sign-off command beside the views and
+own checks) with an empty `build/`, at 8 threads: 5 h 58 min, peak 41.6 GB
+in detailed routing. It ended **SIGNOFF FAIL**: 27 checks passed, and the
+routing check failed on one spot, an M4 spacing and end-of-line keep-out
+marker between VDD and `net17239` at (103.160, 92.049) um, which the
+detailed router had not reported. Every own check passed on r12's database:
+clock tree at SS, TT and FF (clk_core 352.7 ps mean and 69.6 ps skew at SS,
+clk_fl 354.4 ps and 48.5 ps), capture pulses untimed and timed, scan, reset,
+floorplan and the view check (18 of 18). Setup at SS was +10.8 ps and the
+worst hold +6.4 ps (shift, FF). From the same placed database as r11 the
+clock tree step built another tree, so r12 is not a copy of r11; r11
+passed the routing check with no marker. The record is
+`runs/r12_make_signoff.rst`. The figures in the table below stay r11's,
+the signed-off layout; `runs/signoff.csv` keeps r10's, since r12's
+`--record` run was not signed off.
+
 ## Targets
 
 Each target against r11's figure, from the release run on `e6ff39f`
@@ -87,17 +106,22 @@ Open:
   (peak 41.6 GB, 2 h 32 min at 8 threads), as r10 did, and a rerouting ECO
   on r06 held 41.1 GB at 30% of its first pass, against the machine's 48 GB
   (`runs/r06_closure.rst`, `runs/r10_fanout_limit.rst`,
-  `runs/r11_release.rst`). What the router keeps after its first pass has
-  not been found. The round swaps thresholds only; the fanout limit and
+  `runs/r11_release.rst`). At 3 threads the router held 12.0 and 23.7 GB at
+  10% and 20% of its first pass, against 14.2 and 25.8 GB at 8 threads: the
+  memory follows the share of the die routed, not the thread count
+  (`runs/r12_make_signoff.rst`). What the router keeps after its windows
+  are routed has not been found. The round swaps thresholds only; the fanout limit and
   the repair margins at global route carry slew and hold.
 - clk_fl's mean insertion delay at SS is 356.3 ps, 6.3 ps over the 350 ps
   target and inside the check's 40 ps band; clk_core's is 351.0 ps. The
   clock tree step's chain logged clk_fl at 347.2 ps on the placement
   estimate, and the clock-tree check read 365.1 ps on that step's own
   database; the cause of that gap is not found.
-- The layout of the release was not built from an empty build folder in one
-  run, and `make signoff` (the `--record` run with the own checks) was not
-  run on it; see Release 1.0.
+- `make signoff` from an empty build folder (r12) ends SIGNOFF FAIL on one
+  routing marker (M4, VDD and `net17239`) that the detailed router did not
+  report; its cause is not found, and no pending row covers it. The clock
+  tree step does not repeat exactly from the same placed database (r11 and
+  r12). See the section on r12.
 - Mutant 102 survives (below).
 
 Mutants that survive the bench (r06 RTL), as the mutants check names them:
@@ -128,8 +152,9 @@ The test command, which CI runs, is
 It runs `signoff` on the function checks (lock, design, bench, coverage and
 mutants), the flow through global placement, `signoff --early` on the placed
 database and the floorplan check. `make signoff` builds everything from a
-clean checkout to GDS and runs the whole sign-off and the project's own
-checks. `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
+clean checkout to GDS, then runs the whole sign-off (`--record`, its log
+in `build/signoff/canberra_fs.log`) beside the views and the project's own
+checks, and fails if any of them fails. `make views` writes the hand-off views (GDS, LEF, Liberty per corner,
 netlist, SPEF, the three mode SDCs and the pin file) under `build/views`.
 `make check-views` reads the views back against the RTL ports, the pin
 plan, the netlist and flat timing of the routed database (within 2 ps), and
