@@ -9,10 +9,12 @@ strips=${ROUTE_CHECK_STRIPS:-16}
 rounds=${ROUTE_REPAIR_ROUNDS:-1}
 end_iter=${ROUTE_REPAIR_END_ITER:-1}
 threads=${ROUTE_REPAIR_THREADS:-8}
+check_threads=${ROUTE_CHECK_THREADS:-$((threads / 2))}
 rm -rf "$work"
 mkdir -p "$work"
 
-# two strips side by side, at half the threads each
+# two strips side by side, at ROUTE_CHECK_THREADS each (half the repair's
+# threads unless set)
 check_strip() {
   ROUTE_CHECK_STRIP=$1 ROUTE_CHECK_REPORT=${ROUTE_CHECK_PREFIX}_$1.rpt \
     /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' -o "${ROUTE_CHECK_PREFIX}_$1.time" \
@@ -23,7 +25,7 @@ export -f check_strip
 current=$input
 for round in $(seq 1 $((rounds + 1))); do
   export ROUTE_CHECK_ODB=$current ROUTE_CHECK_STRIPS=$strips ROUTE_CHECK_PREFIX=$work/check_$round
-  export ROUTE_CHECK_THREADS=$((threads / 2)) ROUTE_CHECK_SCRIPT=$here/route_check.tcl
+  export ROUTE_CHECK_THREADS=$check_threads ROUTE_CHECK_SCRIPT=$here/route_check.tcl
   if ! seq 0 $((strips - 1)) | xargs -P 2 -I{} bash -c 'check_strip {}'; then
     tail -n 5 "$work"/check_"$round"_*.log
     echo "route check: a strip check failed in round $round"
