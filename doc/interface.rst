@@ -344,6 +344,8 @@ Requests meeting on one resource
      - the scatter write proceeds and the drain reads a beat from another pair or waits; no beat is lost or repeated
    * - a request write and a command read on one queue memory in one cycle
      - the read proceeds, and the write waits in a two-entry buffer; ``req_ready`` falls while the buffer cannot take the requests still in flight
+   * - two or more slots ready to send on the fill port
+     - slots with a waiter go first; between slots of the same kind the order is free, and beats of different slots may leave interleaved; each beat still leaves once, with its own ``fill_id`` and ``fill_offset``, and ``fill_last`` on the 128th beat of each id
    * - two dies wanting the last free slot
      - the data-out with the higher class in the command order takes it, then the round-robin order
    * - a fragment for a slot that is not filling

@@ -171,8 +171,8 @@ Mutants that survive the bench (r06 RTL), as the mutants check names them:
 | 29, the fragment FIFO macro's read enable stuck high | nothing at the read path's outputs | full proof, `tests/cases/mutant_fifo_read_enable.sby` |
 
 The interface gives no order between staging slots that contend for the fill
-port, so mutant 102 stays; its table of requests meeting on one resource has
-no row for that case.
+port, so mutant 102 stays; its table of requests meeting on one resource
+gives that order as free.
 The block is about 100,000 instances against the 50,000 estimated.
 
 ## Build, test and hand-off
