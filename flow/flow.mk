@@ -75,13 +75,19 @@ $(ECO_RESULTS)/5_5_eco.odb: $(ECO_RESULTS)/5_4_clock.odb flow/eco.tcl $(ECO_SOUR
 
 # route check step: the router's checker in strips, and the nets of its
 # markers routed again; the log and the markers of each round go to
-# reports/.../eco/route_check
+# reports/.../eco/route_check. The checker's artifacts lie within 0.1 um
+# of its window edges, every 3.99 um, so a single window grid would set
+# aside a real marker there too; the strips are checked on two window
+# grids half a window apart, and a marker that either grid finds away from
+# its own window edges is kept. On r12's database the second grid found
+# the same two real markers and none of the first grid's 1,232 artifacts.
 ROUTE_CHECK_DIR = $(FLOW_WORK)/reports/asap7/canberra_fs/eco/route_check
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_eco.odb flow/route_check.tcl flow/route_repair.tcl flow/route_repair.sh
 	rm -f $@
 	mkdir -p $(ECO_LOGS)
 	$(STEP_TIME) $(ECO_LOGS)/5_6_route_check.time \
-	  env ROUTE_REPAIR_THREADS=8 ROUTE_CHECK_THREADS=6 ROUTE_CHECK_STRIPS=16 ROUTE_REPAIR_ROUNDS=1 ROUTE_REPAIR_END_ITER=1 \
+	  env ROUTE_REPAIR_THREADS=8 ROUTE_CHECK_THREADS=6 ROUTE_CHECK_GRIDS=2 ROUTE_CHECK_STRIPS=16 \
+	    ROUTE_REPAIR_ROUNDS=1 ROUTE_REPAIR_END_ITER=1 \
 	  flow/route_repair.sh $< $@ $(ROUTE_CHECK_DIR) 2>&1 | tee $(ECO_LOGS)/5_6_route_check.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	test -f $@

@@ -9,6 +9,7 @@ strips=${ROUTE_CHECK_STRIPS:-16}
 rounds=${ROUTE_REPAIR_ROUNDS:-1}
 end_iter=${ROUTE_REPAIR_END_ITER:-1}
 threads=${ROUTE_REPAIR_THREADS:-8}
+grids=${ROUTE_CHECK_GRIDS:-1}
 check_threads=${ROUTE_CHECK_THREADS:-$((threads / 2))}
 rm -rf "$work"
 mkdir -p "$work"
@@ -24,13 +25,19 @@ export -f check_strip
 
 current=$input
 for round in $(seq 1 $((rounds + 1))); do
-  export ROUTE_CHECK_ODB=$current ROUTE_CHECK_STRIPS=$strips ROUTE_CHECK_PREFIX=$work/check_$round
-  export ROUTE_CHECK_THREADS=$check_threads ROUTE_CHECK_SCRIPT=$here/route_check.tcl
-  if ! seq 0 $((strips - 1)) | xargs -P 2 -I{} bash -c 'check_strip {}'; then
-    tail -n 5 "$work"/check_"$round"_*.log
-    echo "route check: a strip check failed in round $round"
-    exit 1
-  fi
+  prefixes=""
+  for grid in $(seq 0 $((grids - 1))); do
+    export ROUTE_CHECK_ODB=$current ROUTE_CHECK_STRIPS=$strips ROUTE_CHECK_GRID=$grid
+    export ROUTE_CHECK_PREFIX=$work/check_${round}_g$grid
+    export ROUTE_CHECK_THREADS=$check_threads ROUTE_CHECK_SCRIPT=$here/route_check.tcl
+    if ! seq 0 $((strips - 1)) | xargs -P 2 -I{} bash -c 'check_strip {}'; then
+      tail -n 5 "$ROUTE_CHECK_PREFIX"_*.log
+      echo "route check: a strip check failed in round $round, grid $grid"
+      exit 1
+    fi
+    prefixes="$prefixes $ROUTE_CHECK_PREFIX"
+  done
+  export ROUTE_CHECK_PREFIX=${prefixes# }
 
   reroute=$((round <= rounds))
   ROUTE_REPAIR_INPUT=$current ROUTE_REPAIR_OUTPUT=$work/repair_$round.odb \

@@ -17,19 +17,30 @@ proc near_grid { value origin step } {
   set offset [expr { ($value - $origin) % $step }]
   return [expr { min($offset, $step - $offset) <= 100 }]
 }
+# With a second grid (ROUTE_CHECK_PREFIX names the reports of each), a
+# marker is kept when either grid finds it away from its own window edges;
+# the grids lie half a window apart, so every marker is away from one of them.
 set kept {}
+set kept_keys [dict create]
 set artifacts 0
 set grid [$block getGCellGrid]
-set origin_x [lindex [$grid getGridX] 0]
-set origin_y [lindex [$grid getGridY] 0]
+set grid_x [lindex [$grid getGridX] 0]
+set grid_y [lindex [$grid getGridY] 0]
+foreach prefix $::env(ROUTE_CHECK_PREFIX) {
 for { set strip 0 } { $strip < $::env(ROUTE_CHECK_STRIPS) } { incr strip } {
-  set report $::env(ROUTE_CHECK_PREFIX)_$strip.rpt
+  set report ${prefix}_$strip.rpt
   if { ![file exists $report.count] } {
     error "route repair: strip $strip was not checked to the end ($report.count is missing)"
   }
   set in [open $report.count]
-  lassign [gets $in] x0 x1 step count
+  set fields [gets $in]
   close $in
+  if { [llength $fields] != 5 || [llength [lsearch -all -not -regexp $fields {^[0-9]+$}]] > 0 } {
+    error "route repair: $report.count reads '$fields', not x0 x1 step count shift"
+  }
+  lassign $fields x0 x1 step count shift
+  set origin_x [expr { $grid_x + $shift }]
+  set origin_y [expr { $grid_y + $shift }]
   set markers {}
   if { $count > 0 } {
     set in [open $report]
@@ -63,10 +74,12 @@ for { set strip 0 } { $strip < $::env(ROUTE_CHECK_STRIPS) } { incr strip } {
     if { [near_grid $bx0 $origin_x $step] || [near_grid $bx1 $origin_x $step]
          || [near_grid $by0 $origin_y $step] || [near_grid $by1 $origin_y $step] } {
       incr artifacts
-    } else {
+    } elseif { ![dict exists $kept_keys [list [dict get $marker type] {*}[lindex [dict get $marker boxes] 0]]] } {
+      dict set kept_keys [list [dict get $marker type] {*}[lindex [dict get $marker boxes] 0]] 1
       lappend kept $marker
     }
   }
+}
 }
 
 # nets to route again
@@ -93,7 +106,7 @@ foreach marker $kept {
   }
 }
 close $out
-puts "route repair: [llength $kept] markers kept, $artifacts on the checker's window grid set aside,\
+puts "route repair: [llength $kept] markers kept, $artifacts on the checker's window grids set aside,\
  [dict size $nets] nets to route again"
 
 if { $::env(ROUTE_REPAIR_REROUTE) && [dict size $nets] > 0 } {
