@@ -28,15 +28,13 @@ place:
 cts:
 	$(ORFS) cts
 
-# Global and detailed routing run at 12 threads, the stages before them at
-# the flow's 8. Detailed routing of r12 took 2 h 39 min at 8 threads (747%
-# of a core) and held 41.6 GB; its memory follows the share of the die
-# routed, about 0.4 GB more for each thread (runs/r12_make_signoff.rst), so
-# 12 threads leave the machine's 48 GB about 4 GB.
-ROUTE_CORES = 12
+# Routing stays at the flow's 8 threads. At 12 threads (r14) the detailed
+# router kept 1,069% of a core busy but reached 10%, 20%, 30% and 40% of its
+# first pass at 2:57, 6:55, 10:02 and 14:47, where r12 at 8 threads took
+# 2:53, 6:54, 9:19 and 13:58 on its own first pass, and held up to 1.0 GB
+# more (r14's run record).
 route:
-	$(ORFS) cts
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
+	$(ORFS) route
 
 # The ECO round reads the routed database and writes its own variant, from
 # which the finish steps and the GDS are made.
@@ -86,7 +84,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_eco.odb flow/route_check.tcl flow
 	rm -f $@
 	mkdir -p $(ECO_LOGS)
 	$(STEP_TIME) $(ECO_LOGS)/5_6_route_check.time \
-	  env ROUTE_REPAIR_THREADS=8 ROUTE_CHECK_THREADS=6 ROUTE_CHECK_GRIDS=2 ROUTE_CHECK_STRIPS=16 \
+	  env ROUTE_REPAIR_THREADS=8 ROUTE_CHECK_GRIDS=2 ROUTE_CHECK_STRIPS=16 \
 	    ROUTE_REPAIR_ROUNDS=1 ROUTE_REPAIR_END_ITER=1 \
 	  flow/route_repair.sh $< $@ $(ROUTE_CHECK_DIR) 2>&1 | tee $(ECO_LOGS)/5_6_route_check.log; \
 	  test $${PIPESTATUS[0]} -eq 0
