@@ -120,8 +120,50 @@ repaired database (report 8 min 53 s, 4.8 GB), and
   note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 so the routing rules pass on r13, and the pending row for r12's marker was
-removed. The other checks (slack, clocks, drc, lvs and the rest) were not
-run on r13, so whether the patches on the clock nets move timing is open.
+removed.
+
+Whole sign-off run
+------------------
+
+Later, ``signoff run signoff/canberra_fs.toml -j 6 --out
+...`` in a clean worktree of ``28e2ec5`` read r13's finished database and
+GDS (r12's synthesis netlist) and ended::
+
+  SIGNOFF PASS canberra_fs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 1 h 37 min 49 s at 10.3 GB, with the router probes of r14 on the
+machine beside it. Its figures against r12's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13
+     - r12
+   * - setup, func SS / TT / FF
+     - +10.8 / +164.8 / +238.5 ps
+     - +10.8 / +164.7 / +238.6 ps
+   * - hold, func SS / TT / FF
+     - +34.5 / +20.4 / +10.1 ps
+     - +34.5 / +20.4 / +10.1 ps
+   * - setup and hold, shift, worst
+     - +506.8 ps (SS), +6.4 ps (FF)
+     - +506.8 ps (SS), +6.4 ps (FF)
+   * - port skew at SS in func, clk_core / clk_fl
+     - 38.8 / 9.7 ps
+     - 38.8 / 9.7 ps
+   * - IR drop, VDD / VSS
+     - 1.13% (7.89 mV) / 1.30% (9.11 mV)
+     - 1.13% / 1.30%
+   * - routing
+     - 6 of 6, 0 violations, 0 opens, 0 shorts
+     - 5 of 7 (the marker)
+
+TNS is 0 in every mode and corner; electrical 19 of 19 (worst slew
+294.4 ps at SS), drc 3 of 3, lvs 7 of 7, clocks 27 of 27 (worst clock pin
+36.0 ps at TT), record 20 of 20 against ``runs/signoff.csv``. The patches
+on the clock nets moved no reported figure by more than 0.2 ps. The own
+checks were not run again on r13's database; they passed on r12's.
 
 r13 ran the step's parts by hand: round 1's strip checks with ``c21fec1``'s
 scripts (the same check scripts as ``f43435c``), a first repair with two
@@ -155,8 +197,8 @@ Not checked, and weaknesses
 ---------------------------
 
 - A real marker within 0.1 um of the checker's window grid is set aside
-  with the artifacts. A second check on a shifted grid would cover it; the
-  step does not run one.
+  with the artifacts. Since ``28e2ec5`` the step checks a second grid half
+  a window away, which covers it (r14's record).
 - The step adds about 20 minutes to every flow run, and a repair adds a
   whole router pass or two (40 to 80 minutes, 41 GB) and a second check.
-- Only the sign-off command's routing check was run on r13's database.
+- The own checks were not run on r13's database (they passed on r12's).

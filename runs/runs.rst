@@ -259,5 +259,32 @@ has a record beside this table.
      -
      -
      - 0
-     - 0 kept by the route check after the repair; sign-off routing check 0 (only that check run)
+     - 0 kept by the route check after the repair; sign-off routing check 0
      - 103,378 in the netlist
+   * - r13
+     -
+     - whole sign-off on the repaired, finished database: SIGNOFF PASS, 29 passed
+     - +10.8
+     - 0
+     - +6.4 (shift, FF)
+     - 0
+     - pass
+     - 103,378 in the netlist
+   * - r14
+     - ``make signoff`` on a clean checkout of ``fa91ef8``, empty build folder, routing at 12 threads; placement and clock tree byte for byte repeatable
+     - global route (one leaf split, 3,287 hold buffers)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - r14
+     -
+     - detailed route, stopped at 40% of the first pass: no faster than 8 threads; the router's memory is the C library allocator's (jemalloc: 5.7 GB between batches, 26.7 GB at most)
+     -
+     -
+     -
+     -
+     -
+     -

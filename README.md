@@ -75,9 +75,51 @@ window of the die in each pass, and its first pass took 40 minutes at
 41.3 GB, as a full route's first pass does. The router's last pass is the second (1 h 34 min for the repair in all,
 42.9 GB), after which the strips showed no marker left, and the sign-off
 command's routing check (`--only routing`) passed its rules with 0
-violations on the finished database. No other check of the command was run
-on r13. The record is
-`runs/r13_route_check.rst`.
+violations on the finished database. The whole sign-off run on r13's
+finished database, `signoff run signoff/canberra_fs.toml -j 6` in a clean
+worktree of `28e2ec5`, then ended **SIGNOFF PASS, 29 checks passed**
+(1 h 37 min 49 s, 10.3 GB, with other work on the machine): routing 6 of
+6, slack 54 of 54 with setup +10.8 ps at SS and the worst hold +6.4 ps
+(shift, FF), as on r12, so the repair moved no path. The own checks were
+not run again on r13; they passed on r12, whose layout r13 changes in 18
+nets. The record is `runs/r13_route_check.rst`.
+
+Since `28e2ec5` the step checks the strips on two window grids. The
+checker's windows follow the global-route grid, so a second set of strips
+runs with that grid moved by half a window (2 um), and a marker is kept
+when either grid finds it away from its own window edges; with one grid, a
+real marker within 0.1 um of a window edge, about a tenth of the die, would
+have been set aside. On r12's database the second grid found the same two
+real markers and none of the first grid's 1,232 artifacts (its own 467 lie
+on its edges); both grids took 34 min 53 s at 16.2 GB a strip, with other
+work on the machine.
+
+## Routing threads and the router's memory (r14)
+
+r14 was `make signoff` on a clean checkout of `fa91ef8` with an empty
+`build/`, with routing at 12 threads so that the whole make would fit a
+working session. Synthesis, floorplan and placement repeated r12's
+databases byte for byte, and the clock tree step, run a second time from
+r14's placed database in another folder and process environment, wrote a
+byte-identical database, so the fix of `1a5abec` holds (r14's tree differs
+from r11's and r12's, which the old order sized otherwise). At 12 threads
+the detailed router kept 1,069% of a core busy but reached each tenth of
+its first pass no sooner than r12 at 8 threads (40% at 14:47 against
+13:58), so r14 was stopped there and routing went back to 8 threads
+(`7c89371`).
+
+The router holds each batch of windows until the batch ends, and the C
+library's allocator keeps the pages after that. Run from r14's globally
+routed database with jemalloc preloaded, the router's resident memory fell
+to 4 to 5 GB at the end of each batch and rose within the batches of the
+first pass to 25.9, 29.5, 32.2 and 34.5 GB (peak 35.1 GB; 47 min 11 s
+beside other work, 39,782 markers), where with the C library's allocator
+it only climbs (36.7 GB at the end of r12's first pass, 41.6 GB at its
+peak). So jemalloc would take about 6 GB off the peak, not the bulk of it.
+Pin access took 29% less processor time. The flow does not use jemalloc:
+no whole route has run with it, and whether the router's result then
+repeats exactly has not been checked. The record is
+`runs/r14_threads_and_memory.rst`.
 
 ## Targets
 
@@ -132,34 +174,29 @@ Open:
   (peak 41.6 GB, 2 h 32 min at 8 threads), as r10 did, and a rerouting ECO
   on r06 held 41.1 GB at 30% of its first pass, against the machine's 48 GB
   (`runs/r06_closure.rst`, `runs/r10_fanout_limit.rst`,
-  `runs/r11_release.rst`). At 3 threads the router held 12.0 and 23.7 GB at
-  10% and 20% of its first pass, against 14.2 and 25.8 GB at 8 threads: the
-  memory follows the share of the die routed, not the thread count
-  (`runs/r12_make_signoff.rst`). What the router keeps after its windows
-  are routed has not been found. Routing one net again on r12's routed
-  database (r13) took the same: the router visits the whole die in each
-  pass, 40 and 42 minutes for two passes, 42.9 GB
-  (`runs/r13_route_check.rst`). The round swaps thresholds only; the fanout limit and
+  `runs/r11_release.rst`). Routing one net again on r12's routed database
+  (r13) took the same: the router visits the whole die in each pass, 40 and
+  42 minutes for two passes, 42.9 GB (`runs/r13_route_check.rst`). That
+  memory is mostly the router's own: it holds each batch of windows until
+  the batch ends (up to 35.1 GB in the first pass with jemalloc, which
+  returns the pages between batches), and the C library's allocator adds
+  about 6 GB by keeping them (r14). The round swaps thresholds only; the fanout limit and
   the repair margins at global route carry slew and hold.
 - clk_fl's mean insertion delay at SS is 356.3 ps, 6.3 ps over the 350 ps
   target and inside the check's 40 ps band; clk_core's is 351.0 ps. The
   clock tree step's chain logged clk_fl at 347.2 ps on the placement
   estimate, and the clock-tree check read 365.1 ps on that step's own
   database; the cause of that gap is not found.
-- `make signoff` from an empty build folder (r12) ends SIGNOFF FAIL on one
-  routing marker (M4, VDD and `net17239`) that the detailed router did not
-  report. The route check step finds such markers and routes their nets
-  again; on r12's database (r13) the routing check then passed, so no
-  pending row stands for it, but no whole run with the step has been made. The step adds about 20 minutes to a flow run, and a
-  repair 40 to 80 minutes at 41 GB, to r12's 5 h 58 min.
-- The clock tree step did not repeat from the same placed database (r11
-  and r12): the hook sized the end buffers of a delay chain in an order that
-  followed memory addresses. The order is fixed (head, then tail) since
-  `1a5abec`; two clock tree runs in different environments then logged the
-  same chain lines, but no byte comparison of two such databases and no
-  whole run with the fix have been made. The hook reads the chain's mean
-  arrival right after a size swap, and a fresh estimate read about 2 ps more;
-  the cause is not traced.
+- `make signoff` from an empty build folder has not ended SIGNOFF PASS. r12
+  (5 h 58 min) failed on one routing marker that the router had not
+  reported; the route check step now finds and repairs such markers, and
+  r12's layout with its repair (r13) passes the whole sign-off run, but no
+  whole make with the step has been run. The step adds about
+  35 minutes on two grids, and a repair 1 h 34 min at 43 GB and another
+  check. With routing at 8 threads (12 gave nothing, r14), the make takes
+  about 6 h 35 min, more than a working session leaves for a run.
+- The hook reads a delay chain's mean arrival right after a size swap, and
+  a fresh estimate read about 2 ps more; the cause is not traced.
 - Mutant 102 survives (below).
 
 Mutants that survive the bench (r06 RTL), as the mutants check names them:
