@@ -160,7 +160,11 @@ which adds about 6 GB to the peak and keeps the memory high between
 batches. This is why the memory followed the share of the die routed
 rather than the threads (r12, r13). jemalloc would not take the bulk of
 it. F2's first pass ended with 39,782 markers against r12's 39,650 on its
-own database; its second pass was stopped at FILL_P1.
+own database. Its second pass, alone on the machine, reached 20%, 30% and
+40% at 12:16, 15:57 and 22:49, where r12's took 9:20, 12:51 and 18:53 on
+its own database, and its first batch held 35.0 GB; it was stopped at 40%
+(33.2 GB and climbing). With jemalloc the router was therefore not faster
+past pin access, and its peak stays near 35 GB.
 
 F's first pass, in which jemalloc also ran, read 4:53, 10:24 (23.5 GB),
 13:53 (6.9 GB) and 19:49 (19.7 GB) at 10 to 40%, and reached 27.6 GB at

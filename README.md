@@ -115,8 +115,9 @@ to 4 to 5 GB at the end of each batch and rose within the batches of the
 first pass to 25.9, 29.5, 32.2 and 34.5 GB (peak 35.1 GB; 47 min 11 s
 beside other work, 39,782 markers), where with the C library's allocator
 it only climbs (36.7 GB at the end of r12's first pass, 41.6 GB at its
-peak). So jemalloc would take about 6 GB off the peak, not the bulk of it.
-Pin access took 29% less processor time. The flow does not use jemalloc:
+peak). So jemalloc would take about 6 GB off the peak, not the bulk of it;
+its second pass held 35.0 GB again and ran slower than r12's. Pin access
+took 29% less processor time. The flow does not use jemalloc:
 no whole route has run with it, and whether the router's result then
 repeats exactly has not been checked. The record is
 `runs/r14_threads_and_memory.rst`.
