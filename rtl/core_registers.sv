@@ -30,30 +30,27 @@ module core_registers
 
   sync_2ff u_settings_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (ahb_reset),
     .d     (settings_toggle),
     .q     (settings_toggle_sync)
   );
 
   sync_2ff u_snapshot_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (ahb_reset),
     .d     (snapshot_toggle),
     .q     (snapshot_toggle_sync)
   );
 
-  // Receive state also clears on the register side's reset, whose toggles
-  // restart from zero. The settings copy is kept then.
-  logic handshake_reset;
-
-  assign handshake_reset = reset || ahb_reset;
-
+  // The receive state follows the register side's reset alone, because the
+  // toggles keep their value through core_rst_n. Cleared on it, a toggle left
+  // at one would be taken afterwards for a new transfer of the old values.
   // settings receive
   logic settings_seen;
   logic settings_capture;
 
   always_ff @(posedge clk) begin
-    if (handshake_reset) begin
+    if (ahb_reset) begin
       settings_seen <= 1'b0;
       settings_capture <= 1'b0;
       settings_ack_toggle <= 1'b0;
@@ -106,13 +103,15 @@ module core_registers
     end
   end
 
+  // A snapshot waits while this side is in reset, so that none is taken of
+  // counters in reset. The register side ends such a read with an error.
   always_ff @(posedge clk) begin
-    if (handshake_reset) begin
+    if (ahb_reset) begin
       snapshot_seen <= 1'b0;
       snapshot_capture <= 1'b0;
       snapshot_ready <= 1'b0;
       snapshot_ack_toggle <= 1'b0;
-    end else begin
+    end else if (!reset) begin
       snapshot_seen <= snapshot_toggle_sync;
       snapshot_capture <= snapshot_toggle_sync != snapshot_seen;
       snapshot_ready <= snapshot_capture;
@@ -124,7 +123,7 @@ module core_registers
   // The snapshot register has no reset. It is read only after its
   // acknowledge, and a reset edge here could land while hclk samples it.
   always_ff @(posedge clk) begin
-    if (snapshot_capture)
+    if (snapshot_capture && !reset)
       snapshot_data <= snapshot_selected;
   end
 

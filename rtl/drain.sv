@@ -50,6 +50,9 @@ module drain
   logic             backup_valid;
 
   logic [3:0]       blocked;
+  logic             waited_left;
+  logic             primary_allowed;
+  logic             backup_allowed;
   logic [3:0]       primary_usable;
   logic [3:0]       backup_usable;
   logic             use_primary;
@@ -73,8 +76,10 @@ module drain
   logic [ID_BITS-1:0] tag_id [2];
   logic             tag_last [2];
 
-  // beat search, one candidate per slot and bank pair
-  assign eligible = slot_busy & (slot_complete | slot_waiter);
+  // Beat search, one candidate per slot and bank pair. A slot without a
+  // waiter drains once its data-out has ended, which the fragment count
+  // shows a cycle before the bitmap does.
+  assign eligible = slot_busy & (slot_complete | slot_received | slot_waiter);
 
   always_comb begin
     sent_row_hit = '0;
@@ -99,10 +104,15 @@ module drain
 
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
       logic [31:0] waiting;
+      logic [31:0] waiting_after;
       logic [31:0] unsent;
+      logic [31:0] candidate_row_hit;
       logic        found;
       logic [4:0]  index;
+      logic        found_after;
+      logic [4:0]  index_after;
       logic        issued_here;
+      logic        picked_here;
 
       // the beat in the sent register is not yet in the bitmap
       assign issued_here = sent_valid & (sent_slot == slot) & (sent_offset[1:0] == pair);
@@ -119,23 +129,39 @@ module drain
         .index (index)
       );
 
-      assign candidate_found[slot][pair] = found & eligible[slot] & ~last_hold[slot];
+      // A second search leaves out the candidate row, and serves when that
+      // row is read this cycle. The pick then selects between two finished
+      // searches, so the pair can be read again in the next cycle.
+      always_comb begin
+        candidate_row_hit = '0;
+        candidate_row_hit[candidate_index[slot][pair]] = 1'b1;
+      end
 
-      // the candidate just issued is stale for one cycle
+      assign waiting_after = waiting & ~candidate_row_hit;
+
+      find_first #(.WIDTH(32)) u_search_after (
+        .bits  (waiting_after),
+        .found (found_after),
+        .index (index_after)
+      );
+
+      assign picked_here = issue & (pick_slot == slot) & (pick_pair == pair);
+      assign candidate_found[slot][pair] = (picked_here ? found_after : found) & eligible[slot] & ~last_hold[slot];
+
       always_ff @(posedge clk) begin
         if (reset) begin
           candidate_valid[slot][pair] <= 1'b0;
         end else begin
-          candidate_valid[slot][pair] <= candidate_found[slot][pair] & ~(issue & (pick_slot == slot) & (pick_pair == pair));
+          candidate_valid[slot][pair] <= candidate_found[slot][pair];
         end
       end
 
       always_ff @(posedge clk) begin
-        candidate_index[slot][pair] <= index;
+        candidate_index[slot][pair] <= picked_here ? index_after : index;
       end
     end
 
-    // slot order ignores the one-cycle gap after an issue
+    // slot has beats left after this cycle's issue
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_ready[slot] <= 1'b0;
@@ -163,8 +189,13 @@ module drain
     blocked[block_pair] = block_valid;
   end
 
-  assign primary_usable = candidate_valid[primary_slot] & ~blocked & {4{primary_valid}};
-  assign backup_usable = candidate_valid[backup_slot] & ~blocked & {4{backup_valid}};
+  // no slot without a waiter sends while a slot with one has beats left
+  assign waited_left = |(slot_ready & slot_waiter);
+  assign primary_allowed = primary_valid & (slot_waiter[primary_slot] | ~waited_left);
+  assign backup_allowed = backup_valid & (slot_waiter[backup_slot] | ~waited_left);
+
+  assign primary_usable = candidate_valid[primary_slot] & ~blocked & {4{primary_allowed}};
+  assign backup_usable = candidate_valid[backup_slot] & ~blocked & {4{backup_allowed}};
   assign use_primary = |primary_usable;
   assign lane_usable = use_primary ? primary_usable : backup_usable;
   assign pick_slot = use_primary ? primary_slot : backup_slot;

@@ -12,6 +12,8 @@ module drain_order
 );
 
   logic [SLOTS-1:0] waited_ready;
+  logic [SLOTS-1:0] other_ready;
+  logic [SLOTS-1:0] other_waited;
   logic [SLOTS-1:0] primary_choice;
   logic [SLOTS-1:0] primary_from;
   logic [SLOTS-1:0] backup_choice;
@@ -43,11 +45,14 @@ module drain_order
     .index (primary_wrap_slot)
   );
 
-  // backup: the next ready slot after the current one
+  // backup: the next ready slot after the current one, waited-on slots first
   always_comb begin
-    backup_choice = slot_ready;
-    backup_choice[primary_slot] = 1'b0;
+    other_ready = slot_ready;
+    other_ready[primary_slot] = 1'b0;
   end
+
+  assign other_waited = other_ready & slot_waiter;
+  assign backup_choice = (|other_waited) ? other_waited : other_ready;
 
   assign backup_from = backup_choice & ({SLOTS{1'b1}} << primary_slot);
 

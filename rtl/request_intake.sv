@@ -35,6 +35,8 @@ module request_intake
 );
 
   // pin registers
+  logic               request_open;
+  logic               promote_open;
   logic               arrival_valid;
   logic [63:0]        arrival_data;
   logic               arrival_waiter;
@@ -122,17 +124,22 @@ module request_intake
     end
   end
 
+  // The reset is a flop too, and gating with it keeps both readies low from
+  // the first cycle of a reset rather than one edge later.
+  assign req_ready = request_open & ~reset;
+  assign promote_ready = promote_open & ~reset;
+
   // ready and pin registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      req_ready <= 1'b0;
-      promote_ready <= 1'b0;
+      request_open <= 1'b0;
+      promote_open <= 1'b0;
       arrival_valid <= 1'b0;
       arrival_waiter <= 1'b0;
       promote_pin_valid <= 1'b0;
     end else begin
-      req_ready <= !age_block && !(buffer_valid_next[0] && buffer_valid_next[1]);
-      promote_ready <= 1'b1;
+      request_open <= !age_block && !(buffer_valid_next[0] && buffer_valid_next[1]);
+      promote_open <= 1'b1;
       promote_pin_valid <= promote_valid && promote_ready;
       if (req_valid && req_ready) begin
         arrival_valid <= 1'b1;

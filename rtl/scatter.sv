@@ -10,6 +10,7 @@ module scatter
   input  logic [2:0]           in_slot,
   input  logic [6:0]           in_offset,
   input  logic [SLOTS-1:0]     slot_filling,
+  input  logic [SLOTS-1:0]     slot_received,
 
   output logic                 fragment_seen,
   output logic                 count_fragment_drop,
@@ -49,8 +50,9 @@ module scatter
     end
   end
 
-  // keep or drop
-  assign accept = stage_valid & ~drop & slot_filling[stage_slot];
+  // Keep or drop. Filling clears a cycle or more after the 128th fragment,
+  // so a fragment beyond it is refused on the count.
+  assign accept = stage_valid & ~drop & slot_filling[stage_slot] & ~slot_received[stage_slot];
 
   assign fragment_seen = stage_valid;
 

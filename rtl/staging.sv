@@ -113,6 +113,7 @@ module staging
     .in_slot             (in_slot),
     .in_offset           (in_offset),
     .slot_filling        (slot_filling),
+    .slot_received       (slot_received),
     .fragment_seen       (fragment_seen),
     .count_fragment_drop (count_fragment_drop),
     .arrival_valid       (arrival_valid),
