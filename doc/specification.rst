@@ -277,7 +277,8 @@ Scatter
 
 The scatter bus runs west from the FIFO register along the top of the bank
 row to an input register beside the banks. There a fragment is dropped and
-counted if its slot is not filling or the restart hold is active. Otherwise
+counted if its slot is not filling, its data-out's 128 fragments have
+already arrived, or the restart hold is active. Otherwise
 its row ``{slot, offset[6:2]}`` and data are loaded into the access register
 of bank pair ``offset[1:0]``, and the arrival bit and the fragment count are
 updated at the same edge. The macro is written at the following edge, before
@@ -300,13 +301,14 @@ cycle.
 Drain and fill skid
 ~~~~~~~~~~~~~~~~~~~
 
-A slot is eligible for draining when it is busy and is complete or waited
-on. The drain pipeline is:
+A slot is eligible for draining when it is busy and is complete, has
+received its data-out's 128 fragments or is waited on. The drain pipeline
+is:
 
 =============  ====================================================================================================================================
 stage          work
 =============  ====================================================================================================================================
-search         per slot and bank pair, the lowest arrived and unsent beat, registered with the slot's ready flag
+search         per slot and bank pair, the lowest arrived and unsent beat and the next one after it, registered with the slot's ready flag
 order          a primary and a backup slot, registered: waited-on ready slots first, otherwise the current slot while it stays ready, then round-robin
 pick           a pair of the primary slot (else the backup) that the scatter leaves free, in turn after the last pair used, if a credit is left
 access         the pair's access register, with the beat in the sent register
@@ -315,8 +317,13 @@ read register  the register in the bank channel, after which the drain bus runs 
 =============  ====================================================================================================================================
 
 The sent register sets the sent bit one cycle after the pick. The search
-masks the beat in the sent register, and a candidate just picked is
-stale for one cycle, so a beat is never picked twice. Each beat carries the
+masks the beat in the sent register, and the candidate of a pair read in
+this cycle is replaced by the next one after it, so a beat is never picked
+twice and a pair can be read in consecutive cycles. The primary and the
+backup slot both follow the waiter order: while a waited-on slot has beats
+left in the search, no slot without a waiter is picked, even in a cycle in
+which the waited-on slot's beats lie only in the pair that the scatter
+takes. Each beat carries the
 slot owner as ``fill_id`` and its offset. The 128th beat sent for the slot,
 counted across ``fl_rst_n``, carries ``fill_last``.
 
