@@ -386,9 +386,13 @@ array read and no data-out is issued until READ_TIME cycles have passed and
 then the fragment port has been quiet for QUIET_TIME cycles. Fragments that
 arrive during the hold belong to commands issued before the reset, and they
 are dropped and counted in FRAGMENTS_DROPPED. The hold starts once the
-first settings transfer after the reset has landed. The back end must not
+first settings transfer after the reset has landed. It takes the READ_TIME
+in use when its READ_TIME phase starts, and the QUIET_TIME in use whenever
+its quiet phase starts or is restarted by a fragment. The back end must not
 return fragments for commands issued before a reset later than READ_TIME
-plus QUIET_TIME cycles after that reset ends.
+plus QUIET_TIME cycles after that reset ends, counted with the smallest
+READ_TIME and QUIET_TIME in use from the end of the reset to the end of the
+hold.
 
 After ``core_rst_n`` ends, the block issues no command until the first
 settings transfer from the register side has landed, which takes at most 32
@@ -399,10 +403,13 @@ Registers
 
 The registers sit on an AHB-Lite subordinate port of 12 address bits. Every
 register is 32 bits wide and word aligned. Accesses are taken as words
-whatever ``ahb_hsize`` says. A write completes with no wait state. A read of
-a setting completes with no wait state. A counter read inserts wait states
-until a snapshot of the counter arrives from clk_core, which takes at most 16
-hclk cycles, and returns that snapshot.
+whatever ``ahb_hsize`` says. Bits not named read 0, and writes to them are
+ignored. A write completes with no wait state. A read of a setting completes
+with no wait state. A counter read inserts wait states until a snapshot of
+the counter arrives from clk_core, which takes at most 16 hclk cycles, and
+returns that snapshot. A counter read still waiting when clk_core enters
+reset ends with the ERROR response, unless its snapshot was taken before the
+reset, in which case it may complete with that snapshot.
 
 ``hresetn`` must be released synchronously to hclk, as AHB-Lite requires,
 and the manager drives IDLE while it is low. ``ahb_hreadyout`` is high and
@@ -436,7 +443,7 @@ in reset. The manager must drive IDLE at the first hclk edge after
      - READ_TIME
      - read, write
      - 0x200
-     - bits 15:0, die read time in clk_core cycles, at least 1
+     - bits 15:0, die read time in clk_core cycles; 0 acts as 1
    * - 0x008
      - QUIET_TIME
      - read, write

@@ -90,8 +90,8 @@ decides the 8-bit case. The stamps are held relative to the arrival counter,
 which rotates the stamp space and leaves every modular difference unchanged.
 A cover property shows that the spread reaches the guard plus one.
 
-READ_TIME is 1, its smallest legal value, which gives the shortest busy time
-after a grant and is the hardest case for R1 and R3.
+READ_TIME is 1, the shortest read time, since 0 acts as 1. It gives the
+shortest busy time after a grant and is the hardest case for R1 and R3.
 
 Decisions
 ---------

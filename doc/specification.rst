@@ -168,7 +168,7 @@ has not landed, during the restart hold or during ``fl_rst_n``.
 Each die has its state, a waiter flag and a 16-bit down timer.
 ``read_sent_valid`` from the command unit, one cycle after the array read
 transfers, loads the timer with the READ_TIME in use. The die stays in
-READING for READ_TIME cycles (a value of 0 counts as 1) and is then READY,
+READING for READ_TIME cycles (0 acts as 1) and is then READY,
 READ_TIME + 1 cycles after the transfer. READY dies, with their way and
 waiter, are offered to the command unit as data-out candidates
 (``die_ready``). The way is kept through an abort, so a ``slot_done`` that
@@ -383,9 +383,11 @@ the clk_core side's handshake state, but not its copy of the settings.
 A counter read flips ``snapshot_toggle`` with the counter index, and
 ``ahb_hreadyout`` stays low. The clk_core side copies the counter into
 ``snapshot_data`` and returns the toggle, and the read completes with that
-value. A counter read while clk_core is in reset, or one pending when
-clk_core enters reset, ends with the two-cycle ERROR response, because no
-snapshot would come.
+value. A counter read while clk_core is in reset ends with the two-cycle
+ERROR response, because the clk_core side takes no snapshot in reset. A
+counter read still waiting when clk_core enters reset ends with the ERROR
+response too, unless its snapshot was taken before the reset, in which case
+it may complete with that snapshot.
 
 ``ahb_hreadyout`` is high while the register logic is in reset, as AHB-Lite
 requires of every subordinate. ``ahb_reset`` is asserted at the second hclk
