@@ -375,9 +375,9 @@ Resets
    * - reset alone
      - effect
    * - ``core_rst_n``
-     - every miss, die, slot, counter and clk_core copy of the settings returns to its default, and the fragment FIFO is emptied on both sides; ``req_ready``, ``promote_ready``, ``cmd_valid`` and ``fill_valid`` are low during the reset; after it, the restart hold applies
+     - every miss, die, slot, counter and clk_core copy of the settings returns to its default, and the fragment FIFO is emptied on both sides; ``req_ready`` and ``promote_ready`` are low from the second clk_core edge of the reset and ``cmd_valid`` and ``fill_valid`` from the third, so the third and the fourth edge are the first to sample them low; a request or promote that transfers at an earlier edge is lost with the reset, like every outstanding miss; after it, the restart hold applies
    * - ``fl_rst_n``
-     - the fragment FIFO is emptied on both sides, the channel buffers and the command register are flushed and ``cmd_valid`` falls; every die that is not IDLE returns to IDLE, and its entry, still valid, is picked again; every slot keeps its owner, its arrived beats and its record of sent beats, so a page is read again into the same slot and no beat is sent twice; an entry that owns such a slot is granted before every other entry of its die; the re-read completes when its own 128 fragments have arrived, and the beat with ``fill_last`` leaves only after that; after the reset, the restart hold applies
+     - the fragment FIFO is emptied on both sides, the channel buffers and the command register are flushed, and ``cmd_valid`` is low from the third clk_core edge of the reset, which the fourth is the first to sample; every die that is not IDLE returns to IDLE, and its entry, still valid, is picked again; every slot keeps its owner, its arrived beats and its record of sent beats, so a page is read again into the same slot and no beat is sent twice; an entry that owns such a slot is granted before every other entry of its die; the re-read completes when its own 128 fragments have arrived, and the beat with ``fill_last`` leaves only after that; after the reset, the restart hold applies
    * - ``hresetn``
      - the registers return to their defaults, which reach clk_core by the next settings transfer; ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the third hclk edge of the reset; traffic goes on
 
