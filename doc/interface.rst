@@ -375,9 +375,9 @@ Resets
    * - reset alone
      - effect
    * - ``core_rst_n``
-     - every miss, die, slot, counter and clk_core copy of the settings returns to its default, and the fragment FIFO is emptied on both sides; ``req_ready``, ``promote_ready``, ``cmd_valid`` and ``fill_valid`` are low during the reset; after it, the restart hold applies
+     - every miss, die, slot, counter and clk_core copy of the settings returns to its default, and the fragment FIFO is emptied on both sides; ``req_ready`` and ``promote_ready`` are low from the second clk_core edge of the reset and ``cmd_valid`` and ``fill_valid`` from the third, so the third and the fourth edge are the first to sample them low; a request or promote that transfers at an earlier edge is lost with the reset, like every outstanding miss; after it, the restart hold applies
    * - ``fl_rst_n``
-     - the fragment FIFO is emptied on both sides, the channel buffers and the command register are flushed and ``cmd_valid`` falls; every die that is not IDLE returns to IDLE, and its entry, still valid, is picked again; every slot keeps its owner, its arrived beats and its record of sent beats, so a page is read again into the same slot and no beat is sent twice; an entry that owns such a slot is granted before every other entry of its die; the re-read completes when its own 128 fragments have arrived, and the beat with ``fill_last`` leaves only after that; after the reset, the restart hold applies
+     - the fragment FIFO is emptied on both sides, the channel buffers and the command register are flushed, and ``cmd_valid`` is low from the third clk_core edge of the reset, which the fourth is the first to sample; every die that is not IDLE returns to IDLE, and its entry, still valid, is picked again; every slot keeps its owner, its arrived beats and its record of sent beats, so a page is read again into the same slot and no beat is sent twice; an entry that owns such a slot is granted before every other entry of its die; the re-read completes when its own 128 fragments have arrived, and the beat with ``fill_last`` leaves only after that; after the reset, the restart hold applies
    * - ``hresetn``
      - the registers return to their defaults, which reach clk_core by the next settings transfer; ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the third hclk edge of the reset; traffic goes on
 
@@ -386,9 +386,13 @@ array read and no data-out is issued until READ_TIME cycles have passed and
 then the fragment port has been quiet for QUIET_TIME cycles. Fragments that
 arrive during the hold belong to commands issued before the reset, and they
 are dropped and counted in FRAGMENTS_DROPPED. The hold starts once the
-first settings transfer after the reset has landed. The back end must not
+first settings transfer after the reset has landed. It takes the READ_TIME
+in use when its READ_TIME phase starts, and the QUIET_TIME in use whenever
+its quiet phase starts or is restarted by a fragment. The back end must not
 return fragments for commands issued before a reset later than READ_TIME
-plus QUIET_TIME cycles after that reset ends.
+plus QUIET_TIME cycles after that reset ends, counted with the smallest
+READ_TIME and QUIET_TIME in use from the end of the reset to the end of the
+hold.
 
 After ``core_rst_n`` ends, the block issues no command until the first
 settings transfer from the register side has landed, which takes at most 32
@@ -399,10 +403,13 @@ Registers
 
 The registers sit on an AHB-Lite subordinate port of 12 address bits. Every
 register is 32 bits wide and word aligned. Accesses are taken as words
-whatever ``ahb_hsize`` says. A write completes with no wait state. A read of
-a setting completes with no wait state. A counter read inserts wait states
-until a snapshot of the counter arrives from clk_core, which takes at most 16
-hclk cycles, and returns that snapshot.
+whatever ``ahb_hsize`` says. Bits not named read 0, and writes to them are
+ignored. A write completes with no wait state. A read of a setting completes
+with no wait state. A counter read inserts wait states until a snapshot of
+the counter arrives from clk_core, which takes at most 16 hclk cycles, and
+returns that snapshot. A counter read still waiting when clk_core enters
+reset ends with the ERROR response, unless its snapshot was taken before the
+reset, in which case it may complete with that snapshot.
 
 ``hresetn`` must be released synchronously to hclk, as AHB-Lite requires,
 and the manager drives IDLE while it is low. ``ahb_hreadyout`` is high and
@@ -436,7 +443,7 @@ in reset. The manager must drive IDLE at the first hclk edge after
      - READ_TIME
      - read, write
      - 0x200
-     - bits 15:0, die read time in clk_core cycles, at least 1
+     - bits 15:0, die read time in clk_core cycles; 0 acts as 1
    * - 0x008
      - QUIET_TIME
      - read, write
