@@ -345,7 +345,7 @@ of the slowest clock that it reaches, with those clocks running.
    * - ``core_rst_n``
      - clk_core, clk_fl, hclk
      - 8 hclk cycles
-     - ``req_ready``, ``promote_ready``, ``cmd_valid``, ``fill_valid`` and ``frag_ready`` are low, and a counter read ends with ERROR
+     - ``req_ready``, ``promote_ready``, ``cmd_valid``, ``fill_valid`` and ``frag_ready`` are low, from the clk_core edges that the Canberra-FS interface, Resets, gives; a request or promote that transfers before then is lost with the reset; a counter read ends with ERROR unless its snapshot was taken before the reset
      - every outstanding miss is gone and no fill comes for it, so the hub must drop or send again every miss that it had outstanding; no command is issued until the first settings transfer has landed and the restart hold has passed
    * - ``fl_rst_n``
      - clk_fl, clk_core

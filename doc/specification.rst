@@ -81,8 +81,8 @@ pipeline.
 Request intake and write buffer
 -------------------------------
 
-``req_ready`` comes from a register, so it reflects the intake state of the
-previous cycle. A request accepted at edge 0 is held in the pin register. In
+``req_ready`` comes from a register, gated low by the reset flop, so it
+reflects the intake state of the previous cycle. A request accepted at edge 0 is held in the pin register. In
 the next cycle its id is checked against the valid entries, the owners of
 busy slots, the requests in the write buffer and the entry being announced,
 and its way against ``ENTRIES_PER_DIE``. A request that fails is dropped and
@@ -94,8 +94,9 @@ channel scheduler sets the entry's valid bit, its stamp and its row of the
 age matrix. With no conflict the SRAM is written at edge 2 and the entry is
 valid at edge 3.
 
-``req_ready`` is low during reset, while the write buffer will hold two
-requests after the current edge, and while any channel's ``age_block`` is
+``req_ready`` and ``promote_ready`` are low from the first cycle in which
+the reset flop is high. ``req_ready`` is also low while the write buffer
+will hold two requests after the current edge, and while any channel's ``age_block`` is
 set. Two entries let the registered ready sustain one request per cycle.
 
 A promote is held in its own pin register and matched in the next cycle
@@ -384,8 +385,12 @@ transfer starts while clk_core is in reset (``core_reset_ahb``), so the
 first one that lands after it carries any values written meanwhile. The
 clk_core side captures the values when the synchronized toggle differs from
 its own copy, sets ``settings_valid`` and returns the toggle. A write that
-arrives during a transfer is sent by the next one. ``hresetn`` also clears
-the clk_core side's handshake state, but not its copy of the settings.
+arrives during a transfer is sent by the next one. The clk_core side's
+handshake state is cleared by ``hresetn`` alone, not by ``core_rst_n``,
+because the hclk side keeps its toggles through ``core_rst_n``. A toggle
+left at one would otherwise be taken after the reset for a new transfer of
+the values from before it. ``hresetn`` leaves the clk_core copy of the
+settings as it is.
 
 A counter read flips ``snapshot_toggle`` with the counter index, and
 ``ahb_hreadyout`` stays low. The clk_core side copies the counter into
@@ -481,7 +486,8 @@ pin             clk_core            clk_fl             hclk
 The outcome of each reset alone is given in the Canberra-FS interface,
 Resets. Inside the block it is reached as follows.
 
-``core_rst_n`` clears every clk_core flop to its default, which empties the
+``core_rst_n`` clears every clk_core flop to its default but the clk_core
+side's handshake state (see Registers and handshakes). This empties the
 entries, dies, slots and counters and returns the settings copy to its
 defaults with ``settings_valid`` low. The FIFO is emptied on both sides and
 ``frag_ready`` is low. The hclk side starts no settings transfer while
