@@ -98,7 +98,12 @@
       "+test=registers",
       "+test=same_die",
       "+test=random +seed=1",
-      "+test=test_modes"
+      "+test=test_modes",
+      "+test=settings_in_reset",
+      "+test=waiter_priority",
+      "+test=random_order",
+      "+test=late_fragment",
+      "+test=ready_at_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -278,6 +278,9 @@ module canberra_fs_tb;
   int         channel_accepted [CHANNELS];
   int         request_block_run = 0;
   int         fill_beats_total = 0;
+  bit         fill_window_on = 1'b0;
+  int         fill_idle_cycles = 0;
+  int         fill_first_idle = -1;
   int         commands_total = 0;
   int         array_reads_total = 0;
   int         data_outs_total = 0;
@@ -322,6 +325,7 @@ module canberra_fs_tb;
   int          job_stride [$];
   int          job_base [$];
   int          job_order [$];
+  logic [BEATS*7-1:0] job_permutation [$];
   int          job_count = 0;
   int          generation = 0;
   real         old_job_deadline = 1.0e12;
@@ -331,6 +335,7 @@ module canberra_fs_tb;
   int          backend_order = 0;
   int          fragment_percent = 100;
   real         backend_latency = 10.0;
+  int          backend_latency_spread = 0;
   int          withhold_a = -1;
   int          withhold_b = -1;
   int          fragment_stop = BEATS;
@@ -340,6 +345,11 @@ module canberra_fs_tb;
   int          old_window_end = -1;
   int          stray_slot [$];
   int          stray_offset [$];
+  int          stray_after_id = -1;
+  int          stray_after_gap = 0;
+  int          stray_after_offset = 0;
+  int          stray_countdown = -1;
+  int          stray_countdown_slot = 0;
   bit          fragment_fire = 1'b0;
   int          presented_serial = -1;
   bit          presented_stray = 1'b0;
@@ -363,6 +373,7 @@ module canberra_fs_tb;
       0: return step;
       1: return (step * job_stride[index] + job_base[index]) % BEATS;
       3: return (step + job_base[index]) % BEATS;
+      4: return int'(job_permutation[index][step*7 +: 7]);
       default: return ((step % 32) << 2) | (step / 32);
     endcase
   endfunction
@@ -378,6 +389,7 @@ module canberra_fs_tb;
     job_stride.delete(index);
     job_base.delete(index);
     job_order.delete(index);
+    job_permutation.delete(index);
   endfunction
 
   function automatic int live_jobs();
@@ -411,19 +423,40 @@ module canberra_fs_tb;
     return -1;
   endfunction
 
+  // offsets of one page in a random order
+  function automatic logic [BEATS*7-1:0] random_permutation();
+    int order [BEATS];
+    int other;
+    int swap;
+    logic [BEATS*7-1:0] packed_order;
+    for (int offset = 0; offset < BEATS; offset++) order[offset] = offset;
+    for (int offset = BEATS - 1; offset > 0; offset--) begin
+      other = below(random_flash, offset + 1);
+      swap = order[offset];
+      order[offset] = order[other];
+      order[other] = swap;
+    end
+    for (int step = 0; step < BEATS; step++) packed_order[step*7 +: 7] = 7'(order[step]);
+    return packed_order;
+  endfunction
+
   function automatic void add_job(int id, int slot);
+    real latency;
+    latency = backend_latency;
+    if (backend_latency_spread > 0) latency += real'(below(random_flash, backend_latency_spread + 1));
     job_count++;
     job_serial.push_back(job_count);
     job_id.push_back(id);
     job_slot.push_back(slot);
     job_row.push_back(model.row[id]);
     job_generation.push_back(generation);
-    job_start.push_back($realtime + backend_latency);
+    job_start.push_back($realtime + latency);
     job_next.push_back(0);
     job_stride.push_back(int'(draw(random_flash) % 64) * 2 + 1);
     job_base.push_back(int'(draw(random_flash) % 128));
     if (backend_order == 3) job_base[job_base.size() - 1] = backend_rotation;
     job_order.push_back(backend_order);
+    job_permutation.push_back(backend_order == 4 ? random_permutation() : '0);
   endfunction
 
   // id choice for the hub: spread over the allowed channels and dies
@@ -512,6 +545,10 @@ module canberra_fs_tb;
     promote_fire = promote_valid && promote_ready;
     fill_fire = fill_valid && fill_ready;
     command_fire = cmd_valid && cmd_ready;
+    if (fill_window_on && !fill_fire) begin
+      fill_idle_cycles++;
+      if (fill_first_idle < 0) fill_first_idle = core_cycle;
+    end
 
     if (req_valid && !req_ready) request_block_run++;
     else request_block_run = 0;
@@ -683,6 +720,11 @@ module canberra_fs_tb;
       end
     end
     job_next[index]++;
+    if (job_next[index] >= BEATS && job_id[index] == stray_after_id) begin
+      stray_countdown = stray_after_gap;
+      stray_countdown_slot = job_slot[index];
+      stray_after_id = -1;
+    end
     if (job_next[index] >= BEATS) delete_job(index);
   endtask
 
@@ -708,6 +750,13 @@ module canberra_fs_tb;
       if (job_generation[index] != generation && $realtime > old_job_deadline) delete_job(index);
     end
 
+    // a fragment that follows the last one of a page
+    if (stray_countdown == 0) begin
+      stray_slot.push_back(stray_countdown_slot);
+      stray_offset.push_back(stray_after_offset);
+    end
+    if (stray_countdown >= 0) stray_countdown--;
+
     if (stray_slot.size() > 0) begin
       frag_valid = 1'b1;
       frag_slot = 3'(stray_slot.pop_front());
@@ -717,11 +766,13 @@ module canberra_fs_tb;
       return;
     end
 
+    // mode 2 keeps pages in data-out order, so a page not yet started holds back later ones
     if (!chance(random_flash, fragment_percent)) return;
     for (int index = 0; index < job_serial.size(); index++) begin
+      if (backend_mode == 2 && !job_eligible(index)) break;
       if (job_eligible(index)) begin
         candidates.push_back(index);
-        if (backend_mode == 0) break;
+        if (backend_mode != 1) break;
       end
     end
     if (candidates.size() == 0) return;
@@ -1284,6 +1335,11 @@ module canberra_fs_tb;
       "same_die":     test_same_die();
       "random":       test_random();
       "test_modes":   test_test_modes();
+      "settings_in_reset": test_settings_in_reset();
+      "waiter_priority": test_waiter_priority();
+      "random_order": test_random_order();
+      "late_fragment": test_late_fragment();
+      "ready_at_reset": test_ready_at_reset();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1391,6 +1447,50 @@ module canberra_fs_tb;
     check_counters();
   endtask
 
+  // Sustained traffic at the default settings, each page returned back to back
+  // with its offsets in a random order. Once the block is full every cycle of
+  // the window must carry a fill beat. The misses still outstanding at the end
+  // would take some 30,000 cycles to drain, so only the counters that cannot
+  // move are read.
+  task automatic test_random_order();
+    int beats_before;
+    int window_start;
+    int cycles;
+    int beats;
+    real per_cycle;
+    real gbps;
+    run_limit = 60000;
+    start_up(0, 0);
+    // A data-out is seen half a clk_core cycle before it transfers, so its
+    // page starts 0 to 4 clk_fl cycles after the transfer.
+    backend_mode = 2;
+    backend_order = 4;
+    backend_latency = 0.6;
+    backend_latency_spread = 4;
+    traffic(256, 0, 0);
+    wait_cycles(5000);
+
+    beats_before = fill_beats_total;
+    window_start = core_cycle;
+    fill_window_on = 1'b1;
+    wait_cycles(40000);
+    fill_window_on = 1'b0;
+    cycles = core_cycle - window_start;
+    beats = fill_beats_total - beats_before;
+    per_cycle = real'(beats) / real'(cycles);
+    gbps = real'(beats) * 32.0 / (real'(cycles) * core_period);
+    $display("random order: %0d fill beats in %0d cycles, %0.5f beats per cycle, %0.3f GB/s at %0.3f ns, %0.3f GB/s at 900 MHz",
+             beats, cycles, per_cycle, gbps, core_period, per_cycle * 32.0 * 0.9);
+    $display("FIGURE random_order_fill_gbps %0.3f", gbps);
+    if (fill_idle_cycles > 0)
+      bench_fail($sformatf("%0d cycles without a fill beat in %0d, the first at cycle %0d, %0d after the window opens",
+                           fill_idle_cycles, cycles, fill_first_idle, fill_first_idle - window_start));
+    hub_auto = 1'b0;
+    wait_until_accepted(2000);
+    wait_cycles(40);
+    check_counters_partial();
+  endtask
+
   // array reads of each channel in the order of a list of ids
   task automatic expect_channel_order(logic [8:0] expected [CHANNELS][$], string what);
     int position [CHANNELS];
@@ -1476,8 +1576,8 @@ module canberra_fs_tb;
     int id;
     int promote_cycle;
     int latest;
-    int other_beats;
     int extra;
+    int waited [$];
     int sweep_ids [$];
     int done;
     int first_seen [CHANNELS];
@@ -1603,12 +1703,9 @@ module canberra_fs_tb;
     clear_logs();
     fill_ready_percent = 100;
     wait_filled(latest, 2000);
-    other_beats = 0;
-    foreach (fill_log[index]) begin
-      if (fill_log[index] != latest[8:0]) other_beats++;
-    end
-    if (other_beats > 12)
-      bench_fail($sformatf("%0d beats of slots without a waiter go ahead of the promoted full slot", other_beats));
+    waited.push_back(latest);
+    waited.push_back(extra);
+    expect_waited_first(waited, "promoted full slot");
     wait_idle(4000);
     expect_early_fill(extra);
 
@@ -1618,6 +1715,59 @@ module canberra_fs_tb;
     wait_until_accepted(20);
     wait_cycles(3);
     push_request(id);
+    wait_idle(2000);
+    check_counters();
+  endtask
+
+  // With fill_ready low the drain fills the output register and spends its
+  // four credits, so five beats picked before a promote matched can leave
+  // ahead of the waited-on slots. Every later beat of a slot without a waiter
+  // must follow the last beat of every waited-on slot.
+  localparam int PICKED_AHEAD = 5;
+
+  task automatic expect_waited_first(int waited [$], string what);
+    int last_waited;
+    last_waited = -1;
+    foreach (fill_log[index]) begin
+      if (is_listed(int'(fill_log[index]), waited)) last_waited = index;
+    end
+    for (int index = PICKED_AHEAD; index < last_waited; index++) begin
+      if (!is_listed(int'(fill_log[index]), waited))
+        bench_fail($sformatf("%s: beat %0d on the fill port is of id %0d, which has no waiter, and a waited-on slot still has beats to send",
+                             what, index, fill_log[index]));
+    end
+  endtask
+
+  function automatic bit is_listed(int id, int list [$]);
+    foreach (list[entry]) if (list[entry] == id) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Four pages arrive in slots 0 to 3 while fill_ready is low, then the
+  // owners of slots 0 and 2 are promoted.
+  task automatic test_waiter_priority();
+    int ids [4];
+    int waited [$];
+    start_up();
+    backend_mode = 0;
+    backend_order = 0;
+    fill_ready_percent = 0;
+    for (int index = 0; index < 4; index++) ids[index] = make_id(2 * index, 2 * index + 1, 0);
+    foreach (ids[index]) push_request(ids[index]);
+    foreach (ids[index]) wait_page(ids[index], 3000);
+    wait_cycles(30);
+    foreach (ids[index]) begin
+      if (model.slot_of[ids[index]] > 3) bench_fail($sformatf("id %0d takes slot %0d with slots 0 to 3 free", ids[index], model.slot_of[ids[index]]));
+      if (model.slot_of[ids[index]] == 0 || model.slot_of[ids[index]] == 2) waited.push_back(ids[index]);
+    end
+    if (waited.size() != 2) bench_fail("the four pages do not take slots 0 to 3");
+    foreach (waited[index]) promote_queue.push_back(9'(waited[index]));
+    wait_until_accepted(50);
+    wait_cycles(40);
+    clear_logs();
+    fill_ready_percent = 100;
+    foreach (ids[index]) wait_filled(ids[index], 3000);
+    expect_waited_first(waited, "slots 0 and 2 promoted");
     wait_idle(2000);
     check_counters();
   endtask
@@ -1674,6 +1824,170 @@ module canberra_fs_tb;
       bench_fail($sformatf("last old fragment %0d cycles after the reset ends, before the read time %0d",
                            last_old_fragment_cycle - release_cycle, read_time_set));
     $display("old fragments until %0d cycles after the reset ends", last_old_fragment_cycle - release_cycle);
+  endtask
+
+  // Settings transfers made since the register side left reset: one as it
+  // leaves reset and one for each write, spaced so that none merges with the
+  // next. The handshake toggle is high after an odd number.
+  int settings_transfers = 0;
+
+  task automatic write_setting(logic [11:0] address, logic [31:0] data);
+    ahb_write(address, data);
+    settings_transfers++;
+    wait_cycles(48);
+  endtask
+
+  // Each case runs after an odd and after an even number of transfers
+  task automatic test_settings_in_reset();
+    run_limit = 20000;
+    start_up();
+    settings_written_in_reset(1'b0, 1'b1);
+    settings_written_in_reset(1'b0, 1'b0);
+    settings_written_in_reset(1'b1, 1'b1);
+    settings_written_in_reset(1'b1, 1'b0);
+  endtask
+
+  // READ_TIME 250 written during core_rst_n must set the restart hold, or
+  // CONTROL 0 must stop every grant after it
+  task automatic settings_written_in_reset(bit enable_off, bit odd);
+    string parity;
+    string written;
+    int landing_cycle;
+    int gap;
+    int waited;
+    int commands_before;
+    parity = odd ? "odd" : "even";
+    written = enable_off ? "CONTROL 0" : "READ_TIME 250";
+    pulse_ahb_reset(10);
+    settings_transfers = 1;
+    wait_cycles(48);
+    if (enable_off) begin
+      write_setting(ADDRESS_READ_TIME, 32'd1);
+      write_setting(ADDRESS_QUIET_TIME, 32'd0);
+    end
+    else begin
+      write_setting(ADDRESS_READ_TIME, 32'd30);
+      write_setting(ADDRESS_QUIET_TIME, 32'd20);
+    end
+    if (settings_transfers % 2 != int'(odd)) write_setting(ADDRESS_QUIET_TIME, 32'(quiet_time_set));
+
+    fork
+      begin
+        @(negedge core_rst_n);
+        repeat (5) @(posedge hclk);
+        ahb_write(enable_off ? ADDRESS_CONTROL : ADDRESS_READ_TIME, enable_off ? 32'd0 : 32'd250);
+      end
+    join_none
+    pulse_core_reset(11, 1'b0);
+    commands_before = commands_total;
+
+    // The first transfer cannot start before core_reset_ahb releases at the
+    // second hclk edge after core_rst_n rises, and it passes two clk_core
+    // flops. Its landing is not seen at the ports, so the hold is measured
+    // from that bound, which lies before it.
+    repeat (2) @(posedge hclk);
+    repeat (2) @(posedge clk_core);
+    #(SETTLE);
+    landing_cycle = core_cycle;
+
+    // four requests for idle dies, one of them waiting through the reset
+    push_request(make_id(0, 1, 0));
+    push_request(make_id(2, 5, 1));
+    push_request(make_id(5, 0, 2));
+
+    if (enable_off) begin
+      wait_cycles(400);
+      $display("%s written during core_rst_n after an %s number of settings transfers: %0d commands in 400 cycles",
+               written, parity, commands_total - commands_before);
+      if (first_command_after_reset >= 0)
+        defer_fail($sformatf("%s written during core_rst_n after an %s number of settings transfers, yet a command transfers %0d cycles after the reset ends",
+                             written, parity, first_command_after_reset + 1 - core_release_cycle));
+      write_setting(ADDRESS_CONTROL, 32'd1);
+    end
+    else begin
+      waited = 0;
+      while (first_command_after_reset < 0) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 2000) bench_fail("no command after core_rst_n");
+      end
+      gap = first_command_after_reset + 1 - landing_cycle;
+      $display("%s written during core_rst_n after an %s number of settings transfers: first command %0d cycles after the reset ends",
+               written, parity, first_command_after_reset + 1 - core_release_cycle);
+      if (gap < read_time_set + quiet_time_set)
+        defer_fail($sformatf("%s written during core_rst_n after an %s number of settings transfers, yet a command transfers %0d cycles after the first settings transfer can land, READ_TIME plus QUIET_TIME is %0d",
+                             written, parity, gap, read_time_set + quiet_time_set));
+    end
+    wait_idle(4000);
+    check_counters();
+  endtask
+
+  // core_rst_n falls at points across one clk_core cycle, between edges E0
+  // and E1, with a request and a promote on their ports. core_reset is
+  // asserted from E2, so E3 must sample both readies low.
+  task automatic test_ready_at_reset();
+    real phases [6];
+    phases = '{0.1, 0.3, 0.5, 0.7, 0.9, 1.05};
+    start_up();
+    foreach (phases[index]) reset_within_cycle(phases[index], make_id(index, index + 1, 1));
+    wait_idle(2000);
+    check_counters();
+  endtask
+
+  task automatic reset_within_cycle(real phase, int id);
+    bit request_seen [4];
+    bit promote_seen [4];
+    wait_idle(2000);
+
+    // the hub is frozen with both transfers presented
+    @(posedge clk_core);
+    #(phase);
+    monitor_on = 1'b0;
+    req_valid = 1'b1;
+    req_data = request_word(9'(id), new_row(), 7'd0);
+    promote_valid = 1'b1;
+    promote_id = 9'(id);
+    core_rst_n = 1'b0;
+    core_reset_cycle = core_cycle;
+    core_reset_time = $realtime;
+
+    // the readies as E1 to E4 sample them, steady between edges
+    for (int edge_number = 0; edge_number < 4; edge_number++) begin
+      if (edge_number > 0) begin
+        @(posedge clk_core);
+        #(SETTLE);
+      end
+      request_seen[edge_number] = req_ready;
+      promote_seen[edge_number] = promote_ready;
+    end
+    $display("core_rst_n falls %0.2f ns after a clk_core edge: req_ready %0b%0b%0b%0b and promote_ready %0b%0b%0b%0b at E1 to E4",
+             phase, request_seen[0], request_seen[1], request_seen[2], request_seen[3],
+             promote_seen[0], promote_seen[1], promote_seen[2], promote_seen[3]);
+    if (request_seen[2] || request_seen[3] || promote_seen[2] || promote_seen[3])
+      defer_fail($sformatf("core_rst_n falls %0.2f ns after a clk_core edge, and the third edge samples req_ready %0b and promote_ready %0b",
+                           phase, request_seen[2], promote_seen[2]));
+
+    // whatever transferred is lost with the reset
+    req_valid = 1'b0;
+    promote_valid = 1'b0;
+    model.reset_all();
+    request_queue.delete();
+    request_paired.delete();
+    promote_queue.delete();
+    for (int entry = 0; entry < IDS; entry++) hub_busy[entry] = 1'b0;
+    generation++;
+    repeat (8) @(posedge hclk);
+    @(posedge clk_core);
+    #(SETTLE);
+    core_rst_n = 1'b1;
+    monitor_on = 1'b1;
+    core_release_cycle = core_cycle;
+    last_reset_cycle = core_cycle;
+    first_command_after_reset = -1;
+    read_time_floor_value = read_time_set < 512 ? read_time_set : 512;
+    read_time_change_cycle = core_cycle;
+    push_request(id);
+    check_restart_hold(core_release_cycle, 2000);
   endtask
 
   task automatic test_reset_fl();
@@ -2062,6 +2376,38 @@ module canberra_fs_tb;
     stray_offset.push_back(5);
     wait_idle(4000);
     fragment_percent = 100;
+    check_counters();
+  endtask
+
+  // A fragment for the slot of a page that has had its 128, sent d idle
+  // clk_fl cycles after the 128th for d from 0 to 24. With fill_ready low the
+  // slot keeps its page, and the FIFO's backlog at the end of a page brings a
+  // close one to the scatter right behind the 128th.
+  task automatic test_late_fragment();
+    int id;
+    longint dropped;
+    start_up();
+    backend_mode = 0;
+    backend_order = 0;
+    fragment_percent = 100;
+    for (int gap = 0; gap <= 24; gap++) begin
+      id = make_id(gap % CHANNELS, gap / CHANNELS, 1);
+      fill_ready_percent = 0;
+      stray_after_id = id;
+      stray_after_gap = gap;
+      stray_after_offset = 16 + below(random_test, BEATS - 16);
+      push_request(id);
+      wait_page(id, 2000);
+      wait_cycles(60);
+      if (stray_countdown >= 0 || stray_slot.size() > 0) bench_fail($sformatf("fragment %0d cycles after the page of id %0d not sent", gap, id));
+      read_counter(COUNT_FRAGMENT_DROP, dropped);
+      if (dropped != model.low[COUNT_FRAGMENT_DROP])
+        bench_fail($sformatf("fragment for the slot of id %0d, %0d clk_fl cycles after its 128th, not counted: FRAGMENTS_DROPPED reads %0d, expected %0d",
+                             id, gap, dropped, model.low[COUNT_FRAGMENT_DROP]));
+      fill_ready_percent = 100;
+      wait_filled(id, 2000);
+    end
+    wait_idle(2000);
     check_counters();
   endtask
 
