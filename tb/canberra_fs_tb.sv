@@ -1732,9 +1732,11 @@ module canberra_fs_tb;
       if (is_listed(int'(fill_log[index]), waited)) last_waited = index;
     end
     for (int index = PICKED_AHEAD; index < last_waited; index++) begin
-      if (!is_listed(int'(fill_log[index]), waited))
-        bench_fail($sformatf("%s: beat %0d on the fill port is of id %0d, which has no waiter, and a waited-on slot still has beats to send",
+      if (!is_listed(int'(fill_log[index]), waited)) begin
+        defer_fail($sformatf("%s: beat %0d on the fill port is of id %0d, which has no waiter, and a waited-on slot still has beats to send",
                              what, index, fill_log[index]));
+        return;
+      end
     end
   endtask
 
@@ -1769,7 +1771,43 @@ module canberra_fs_tb;
     foreach (ids[index]) wait_filled(ids[index], 3000);
     expect_waited_first(waited, "slots 0 and 2 promoted");
     wait_idle(2000);
+    waited_slot_behind();
     check_counters();
+  endtask
+
+  // Every slot holds a full page. Slot 7 is promoted and drains first, and
+  // slot 5 is promoted while it does, so the order must wrap from slot 7 back
+  // to slot 5 past slot 3, which has no waiter.
+  task automatic waited_slot_behind();
+    int ids [SLOTS];
+    int owner [SLOTS];
+    int waited [$];
+    int waited_cycles;
+    fill_ready_percent = 0;
+    for (int index = 0; index < SLOTS; index++) ids[index] = make_id(index, 7 - index, 2);
+    foreach (ids[index]) push_request(ids[index]);
+    foreach (ids[index]) wait_page(ids[index], 4000);
+    wait_cycles(30);
+    foreach (owner[slot]) owner[slot] = -1;
+    foreach (ids[index]) owner[model.slot_of[ids[index]]] = ids[index];
+    foreach (owner[slot]) if (owner[slot] < 0) bench_fail($sformatf("no page in slot %0d with every slot free before", slot));
+    waited.push_back(owner[7]);
+    promote_queue.push_back(9'(owner[7]));
+    wait_until_accepted(50);
+    wait_cycles(40);
+    clear_logs();
+    fill_ready_percent = 100;
+    waited_cycles = 0;
+    while (model.beats[owner[7]] < 20) begin
+      wait_cycles(1);
+      waited_cycles++;
+      if (waited_cycles > 400) bench_fail($sformatf("promoted slot 7 sends %0d beats", model.beats[owner[7]]));
+    end
+    waited.push_back(owner[5]);
+    promote_queue.push_back(9'(owner[5]));
+    foreach (ids[index]) wait_filled(ids[index], 4000);
+    expect_waited_first(waited, "slot 5 promoted while slot 7 drains");
+    wait_idle(2000);
   endtask
 
   task automatic test_reset_core();
