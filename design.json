@@ -98,12 +98,7 @@
       "+test=registers",
       "+test=same_die",
       "+test=random +seed=1",
-      "+test=test_modes",
-      "+test=settings_in_reset",
-      "+test=waiter_priority",
-      "+test=random_order",
-      "+test=late_fragment",
-      "+test=ready_at_reset"
+      "+test=test_modes"
     ]
   },
   "spec": "doc/specification.rst",

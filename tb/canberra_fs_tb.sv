@@ -169,6 +169,7 @@ module canberra_fs_tb;
   task automatic bench_pass();
     if (model.error != "") bench_fail(model.error);
     if (deferred_failure != "") bench_fail(deferred_failure);
+    if (finished) return;
     finished = 1'b1;
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
@@ -1325,12 +1326,22 @@ module canberra_fs_tb;
     case (test_name)
       "workload":     test_workload();
       "interleaved":  test_interleaved();
-      "promote":      test_promote();
-      "reset_core":   test_reset_core();
+      "promote": begin
+        test_promote();
+        waiter_priority_cases();
+      end
+      "reset_core": begin
+        test_reset_core();
+        ready_at_reset_cases();
+        settings_in_reset_cases();
+      end
       "reset_fl":     test_reset_fl();
       "reset_ahb":    test_reset_ahb();
       "backpressure": test_backpressure();
-      "errors":       test_errors();
+      "errors": begin
+        test_errors();
+        late_fragment_cases();
+      end
       "registers":    test_registers();
       "same_die":     test_same_die();
       "random":       test_random();
@@ -1748,9 +1759,14 @@ module canberra_fs_tb;
   // Four pages arrive in slots 0 to 3 while fill_ready is low, then the
   // owners of slots 0 and 2 are promoted.
   task automatic test_waiter_priority();
+    start_up();
+    waiter_priority_cases();
+  endtask
+
+  task automatic waiter_priority_cases();
     int ids [4];
     int waited [$];
-    start_up();
+    run_limit = core_cycle + 40000;
     backend_mode = 0;
     backend_order = 0;
     fill_ready_percent = 0;
@@ -1877,8 +1893,12 @@ module canberra_fs_tb;
 
   // Each case runs after an odd and after an even number of transfers
   task automatic test_settings_in_reset();
-    run_limit = 20000;
     start_up();
+    settings_in_reset_cases();
+  endtask
+
+  task automatic settings_in_reset_cases();
+    run_limit = core_cycle + 20000;
     settings_written_in_reset(1'b0, 1'b1);
     settings_written_in_reset(1'b0, 1'b0);
     settings_written_in_reset(1'b1, 1'b1);
@@ -1964,9 +1984,14 @@ module canberra_fs_tb;
   // and E1, with a request and a promote on their ports. core_reset is
   // asserted from E2, so E3 must sample both readies low.
   task automatic test_ready_at_reset();
-    real phases [6];
-    phases = '{0.1, 0.3, 0.5, 0.7, 0.9, 1.05};
     start_up();
+    ready_at_reset_cases();
+  endtask
+
+  task automatic ready_at_reset_cases();
+    real phases [6];
+    run_limit = core_cycle + 40000;
+    phases = '{0.1, 0.3, 0.5, 0.7, 0.9, 1.05};
     foreach (phases[index]) reset_within_cycle(phases[index], make_id(index, index + 1, 1));
     wait_idle(2000);
     check_counters();
@@ -2422,9 +2447,14 @@ module canberra_fs_tb;
   // slot keeps its page, and the FIFO's backlog at the end of a page brings a
   // close one to the scatter right behind the 128th.
   task automatic test_late_fragment();
+    start_up();
+    late_fragment_cases();
+  endtask
+
+  task automatic late_fragment_cases();
     int id;
     longint dropped;
-    start_up();
+    run_limit = core_cycle + 40000;
     backend_mode = 0;
     backend_order = 0;
     fragment_percent = 100;
