@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/canberra_fs.toml
 PLACED := build/flow/results/asap7/canberra_fs/base/3_place.odb
 
-.PHONY: all test bench early check-floorplan model signoff signoff-layout views check-views clean own-checks check-reset-x check-pulses check-scan check-clock-tree layout-image
+.PHONY: all test bench early check-floorplan model signoff signoff-layout views check-views clean own-checks check-reset-x check-pulses check-scan check-clock-tree layout-image check-fill-rate
 
 all: views
 
@@ -68,6 +68,11 @@ endif
 check-scan:
 	scripts/check_scan.sh $(FLOW_RESULTS_DIR)/6_final.v
 
+# a fill beat in every cycle with pages in random offset order (bench run
+# random_order, which is not one of the sign-off bench's twelve runs)
+check-fill-rate:
+	scripts/check_fill_rate.sh
+
 check-clock-tree:
 	CLOCK_TREE_ODB=$(FLOW_RESULTS_DIR)/6_final.odb CLOCK_TREE_SPEF=$(FLOW_RESULTS_DIR)/6_final.spef \
 	  openroad -exit -no_init scripts/check_clock_tree.tcl
@@ -76,7 +81,7 @@ check-clock-tree:
 	CLOCK_TREE_ODB=$(FLOW_RESULTS_DIR)/6_final.odb CLOCK_TREE_SPEF=$(FLOW_RESULTS_DIR)/6_final.spef \
 	  CLOCK_TREE_CORNER=fast openroad -exit -no_init scripts/check_clock_tree.tcl
 
-own-checks: check-reset-x check-pulses check-scan check-clock-tree check-floorplan check-views
+own-checks: check-reset-x check-pulses check-scan check-clock-tree check-floorplan check-views check-fill-rate
 
 # whole sign-off from a clean checkout: the layout, then the command beside
 # the views and the own checks (the command reads the layout, not the views).
@@ -95,7 +100,7 @@ signoff-layout:
 	signoff run $(CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff/canberra_fs \
 	  >build/signoff/canberra_fs.log 2>&1 & run=$$!; status=0; \
 	{ $(MAKE) views && $(MAKE) check-views; } & views=$$!; \
-	$(MAKE) -k check-reset-x check-pulses check-scan check-clock-tree check-floorplan || status=1; \
+	$(MAKE) -k check-reset-x check-pulses check-scan check-clock-tree check-floorplan check-fill-rate || status=1; \
 	wait $$views || status=1; \
 	wait $$run || status=1; \
 	cat build/signoff/canberra_fs.log; exit $$status

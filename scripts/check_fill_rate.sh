@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# one fill beat in every clk_core cycle with each page's fragments back to
+# back in a random offset order: bench run random_order on three seeds
+# usage: scripts/check_fill_rate.sh [RTL_FOLDER]
+set -euo pipefail
+rtl=${1:-rtl}
+out=build/checks/fill_rate
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+rm -rf "$out"
+mkdir -p "$out"
+
+sources=$(jq -r '.files[]' design.json | sed "s|^rtl/|$rtl/|" | tr '\n' ' ')
+bench=$(jq -r '.bench.files[]' design.json | tr '\n' ' ')
+
+timeout 1800 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module canberra_fs_tb --Mdir "$out/obj" -o bench -j 4 --output-split 5000 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+  $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  tests/models/fakeram_256x64.v tests/models/fakeram_256x128.v rtl/models/fakeregfile_64x64.v \
+  $sources $bench > "$out/build.log" 2>&1 ||
+  { echo "fill_rate: FAIL, verilator stopped, see $out/build.log"; exit 1; }
+
+status=0
+for seed in 1 2 3; do
+  log="$out/seed_$seed.log"
+  timeout 600 "$out/obj/bench" +test=random_order +seed=$seed +period_ns=1.111 > "$log" 2>&1 || true
+  figure=$(grep '^random order:' "$log" || echo "random order: no figure printed")
+  if grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
+    echo "fill_rate: seed $seed pass, $figure"
+  else
+    echo "fill_rate: seed $seed FAIL, $figure; $(grep -m 1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
+    status=1
+  fi
+done
+if [ $status -eq 0 ]; then echo "fill_rate: PASS"; else echo "fill_rate: FAIL"; fi
+exit $status
