@@ -315,3 +315,48 @@ has a record beside this table.
      - 0
      - pass
      - 96,150 synthesized
+   * - r16
+     - ``make signoff`` on a clean checkout of ``f48da80`` (RTL of the five port faults), empty build folder
+     - placement
+     - -66.9
+     - -6,894.7
+     - -15.5
+     -
+     -
+     - 101,443 synthesized
+   * - r16
+     -
+     - clock tree (6,311 hold buffers)
+     - +25.2
+     -
+     - +15.0
+     -
+     -
+     -
+   * - r16
+     -
+     - global route (44 slew, 21 setup and 422 hold buffers)
+     - +25.0
+     -
+     - +15.0
+     - 0
+     -
+     -
+   * - r16
+     -
+     - detailed route, 2 h 25 min 54 s and 41.6 GB; 31,138 markers after the first pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - r16
+     -
+     - sign-off run stopped before its end: 26 checks passed (slack 54 of 54, clocks, drc, lvs, ir, mutants); routing, levels, goals, faults and record not ended; no verdict
+     -
+     - 0
+     -
+     -
+     -
+     -
