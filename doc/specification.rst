@@ -604,13 +604,13 @@ run               what it covers
 ``workload``      a command burst over all 64 dies (at least 0.9 commands per cycle), then sustained traffic with pages returned back to back, at
                   least 0.95 fill beats per cycle, reported as the fill rate and used for the power activity
 ``interleaved``   pages of all channels returned interleaved, reporting the interleaved fill rate
-``promote``       the promote latency, promotes at every point of a miss's life, waited-on entries first, and a promote before its request
+``promote``       the promote latency, promotes at every point of a miss's life, waited-on entries first, a promote before its request, and no beat of a slot without a waiter ahead of a waited-on slot's beats but those picked before the promote matched
 ``reset_core``    ``core_rst_n`` alone in mid-traffic, accesses waiting at the ports for its end, the restart hold, the programmed READ_TIME in use
 ``reset_fl``      ``fl_rst_n`` alone in mid-traffic with pages partly arrived and partly sent, the re-read pages and the restart hold
 ``reset_ahb``     ``hresetn`` alone in mid-traffic and in the wait states of a counter read, ``ahb_hreadyout`` high from the third hclk edge of the
                   reset, a write, a setting read and a counter read in the first cycle after it, the defaults in use in clk_core, traffic going on
 ``backpressure``  low ``fill_ready``, ``cmd_ready`` and fragment rates, scatter and drain meeting on one bank pair
-``errors``        every error case and its counter, and reserved request bits ignored
+``errors``        every error case and its counter, reserved request bits ignored, and a fragment 0 to 24 clk_fl cycles after a page's 128th dropped and counted
 ``registers``     reset values, unmapped addresses, READ_TIME of 1, counter reads while the counters move, writes to counter addresses
 ``same_die``      back-to-back misses at one die with ids reused at once, request bursts into one queue SRAM, the age guard and order at its edge
 ``random``        ``+seed=1``, two rounds of six phases on successive seeds, with random traffic, port rates, back-end order and ENABLE
