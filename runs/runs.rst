@@ -353,10 +353,10 @@ has a record beside this table.
      -
    * - r16
      -
-     - sign-off run stopped before its end: 26 checks passed (slack 54 of 54, clocks, drc, lvs, ir, mutants); routing, levels, goals, faults and record not ended; no verdict
-     -
+     - sign-off run: SIGNOFF PASS, 28 passed (route check step and view check not ended at the stop)
+     - +7.4
      - 0
-     -
-     -
-     -
-     -
+     - +6.5
+     - 0
+     - pass
+     - 109,380 placed
