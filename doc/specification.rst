@@ -311,7 +311,7 @@ stage          work
 =============  ====================================================================================================================================
 search         per slot and bank pair, the lowest arrived and unsent beat and the next one after it, registered with the slot's ready flag
 order          a primary and a backup slot, registered: waited-on ready slots first, otherwise the current slot while it stays ready, then round-robin
-pick           a pair of the primary slot (else the backup) that the scatter leaves free, in turn after the last pair used, if a credit is left
+pick           a pair of the primary slot (else the backup) that the scatter leaves free, the slot's least-picked pairs first, if a credit is left
 access         the pair's access register, with the beat in the sent register
 read           the macro read
 read register  the register in the bank channel, after which the drain bus runs north to the fill skid
@@ -327,6 +327,17 @@ which the waited-on slot's beats lie only in the pair that the scatter
 takes. Each beat carries the
 slot owner as ``fill_id`` and its offset. The 128th beat sent for the slot,
 counted across ``fl_rst_n``, carries ``fill_last``.
+
+Each slot counts the beats picked in each pair while it is busy. Among the
+usable pairs the pick takes those with the fewest picks, and among them the
+next in turn after the last pair used, so a slot's unsent beats stay spread
+over the four pairs. Scatter and drain both move one beat per cycle, and
+with a page's offsets in random order the scatter can take one pair for
+several cycles. A slot whose last beats lay in that pair would then stop the
+drain before the next page is complete. For the same reason a slot without
+a waiter that finds the drain idle (no slot ready in the previous cycle)
+waits four cycles before its first pick, so that the drain runs that far
+behind the fill. A waited-on slot is not held.
 
 The beat that would carry ``fill_last`` is held until the current
 data-out's 128 fragments have arrived (``slot_received``), because after
@@ -602,7 +613,8 @@ are:
 run               what it covers
 ================  ===============================================================================================================================
 ``workload``      a command burst over all 64 dies (at least 0.9 commands per cycle), then sustained traffic with pages returned back to back, at
-                  least 0.95 fill beats per cycle, reported as the fill rate and used for the power activity
+                  least 0.95 fill beats per cycle, reported as the fill rate and used for the power activity, then 40,000 cycles with each page's
+                  offsets in a random order and a fill beat in every cycle, after 5,000 cycles of warm-up
 ``interleaved``   pages of all channels returned interleaved, reporting the interleaved fill rate
 ``promote``       the promote latency, promotes at every point of a miss's life, waited-on entries first, a promote before its request, and no beat of a slot without a waiter ahead of a waited-on slot's beats but those picked before the promote matched
 ``reset_core``    ``core_rst_n`` alone in mid-traffic, accesses waiting at the ports for its end, the restart hold, the programmed READ_TIME in use

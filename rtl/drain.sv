@@ -55,8 +55,15 @@ module drain
   logic             backup_allowed;
   logic [3:0]       primary_usable;
   logic [3:0]       backup_usable;
+  logic [3:0]       primary_behind;
+  logic [3:0]       backup_behind;
+  logic [3:0]       primary_preferred;
+  logic [3:0]       backup_preferred;
   logic             use_primary;
   logic [3:0]       lane_usable;
+  logic [3:0]       lane_preferred;
+  logic [5:0]       pair_picks [SLOTS][4];
+  logic [3:0]       pair_behind [SLOTS];
   logic [3:0]       lane_after;
   logic             after_found;
   logic [1:0]       after_pair;
@@ -68,6 +75,8 @@ module drain
   logic [4:0]       pick_index;
   logic [CREDIT_BITS-1:0] credit;
   logic             issue;
+  logic [2:0]       hold_count;
+  logic             start_hold;
 
   logic             tag_valid [2];
   logic [2:0]       tag_slot [2];
@@ -161,6 +170,30 @@ module drain
       end
     end
 
+    // Beats picked in each pair while the slot is busy, as the sent bitmap
+    // keeps them. The pairs with the fewest picks are read first, so that
+    // the slot's last beats stay spread over the pairs and a pair that the
+    // scatter takes for a few cycles does not stop the drain at the end of
+    // a page.
+    for (genvar pair = 0; pair < 4; pair++) begin : g_picks
+      always_ff @(posedge clk) begin
+        if (reset | ~slot_busy[slot]) begin
+          pair_picks[slot][pair] <= '0;
+        end else if (issue & (pick_slot == slot) & (pick_pair == pair)) begin
+          pair_picks[slot][pair] <= pair_picks[slot][pair] + 6'd1;
+        end
+      end
+    end
+
+    // a pair picked in this cycle is not behind in the next
+    always_ff @(posedge clk) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_behind[slot][pair] <= ~(issue & (pick_slot == slot) & (pick_pair == pair)) &
+          (pair_picks[slot][pair] <= pair_picks[slot][0]) & (pair_picks[slot][pair] <= pair_picks[slot][1]) &
+          (pair_picks[slot][pair] <= pair_picks[slot][2]) & (pair_picks[slot][pair] <= pair_picks[slot][3]);
+      end
+    end
+
     // slot has beats left after this cycle's issue
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -200,8 +233,15 @@ module drain
   assign lane_usable = use_primary ? primary_usable : backup_usable;
   assign pick_slot = use_primary ? primary_slot : backup_slot;
 
-  // pairs in turn, so that a slot's last beats do not pile up in one pair
-  assign lane_after = lane_usable & (4'b1110 << last_pair);
+  // pairs behind first, each slot's preference ahead of the slot choice
+  assign primary_behind = primary_usable & pair_behind[primary_slot];
+  assign backup_behind = backup_usable & pair_behind[backup_slot];
+  assign primary_preferred = (|primary_behind) ? primary_behind : primary_usable;
+  assign backup_preferred = (|backup_behind) ? backup_behind : backup_usable;
+  assign lane_preferred = use_primary ? primary_preferred : backup_preferred;
+
+  // then in turn after the last pair used
+  assign lane_after = lane_preferred & (4'b1110 << last_pair);
 
   find_first #(.WIDTH(4)) u_pair_after (
     .bits  (lane_after),
@@ -210,15 +250,32 @@ module drain
   );
 
   find_first #(.WIDTH(4)) u_pair_wrap (
-    .bits  (lane_usable),
-    .found (pick_found),
+    .bits  (lane_preferred),
+    .found (),
     .index (wrap_pair)
   );
+
+  assign pick_found = |lane_usable;
 
   assign pick_pair = after_found ? after_pair : wrap_pair;
 
   assign pick_index = use_primary ? candidate_index[primary_slot][pick_pair] : candidate_index[backup_slot][pick_pair];
-  assign issue = pick_found & (credit != '0);
+
+  // Start hold. A page without a waiter that finds the drain idle waits
+  // four cycles before its first pick, so that the drain runs that far
+  // behind the fill. Scatter and drain both move one beat per cycle, so
+  // without the hold a page could end with its last beats in the pair that
+  // the scatter takes before the next page is complete, and lose a cycle.
+  always_ff @(posedge clk) begin
+    if (reset | ~|slot_ready) begin
+      hold_count <= 3'd4;
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 3'd1;
+    end
+  end
+
+  assign start_hold = (hold_count != '0) & ~waited_left;
+  assign issue = pick_found & (credit != '0) & ~start_hold;
 
   // bank read request
   for (genvar pair = 0; pair < 4; pair++) begin : g_read
