@@ -1433,6 +1433,10 @@ module canberra_fs_tb;
     $display("FIGURE command_rate %0.4f", real'(commands_total - commands_before) / real'(cycles));
     if (real'(beats) < 0.95 * real'(cycles)) bench_fail($sformatf("fill rate %0.3f beats per cycle", real'(beats) / real'(cycles)));
     hub_auto = 1'b0;
+
+    // then the pages in a random offset order
+    run_limit = core_cycle + 50000;
+    random_order_window();
   endtask
 
   task automatic test_interleaved();
@@ -1458,20 +1462,16 @@ module canberra_fs_tb;
     check_counters();
   endtask
 
-  // Sustained traffic at the default settings, each page returned back to back
-  // with its offsets in a random order. Once the block is full every cycle of
-  // the window must carry a fill beat. The misses still outstanding at the end
-  // would take some 30,000 cycles to drain, so only the counters that cannot
-  // move are read.
-  task automatic test_random_order();
+  // Sustained traffic, each page returned back to back with its offsets in a
+  // random order. Once the block is full every cycle of the window must carry
+  // a fill beat.
+  task automatic random_order_window();
     int beats_before;
     int window_start;
     int cycles;
     int beats;
     real per_cycle;
     real gbps;
-    run_limit = 60000;
-    start_up(0, 0);
     // A data-out is seen half a clk_core cycle before it transfers, so its
     // page starts 0 to 4 clk_fl cycles after the transfer.
     backend_mode = 2;
@@ -1483,6 +1483,8 @@ module canberra_fs_tb;
 
     beats_before = fill_beats_total;
     window_start = core_cycle;
+    fill_idle_cycles = 0;
+    fill_first_idle = -1;
     fill_window_on = 1'b1;
     wait_cycles(40000);
     fill_window_on = 1'b0;
@@ -1497,6 +1499,15 @@ module canberra_fs_tb;
       bench_fail($sformatf("%0d cycles without a fill beat in %0d, the first at cycle %0d, %0d after the window opens",
                            fill_idle_cycles, cycles, fill_first_idle, fill_first_idle - window_start));
     hub_auto = 1'b0;
+  endtask
+
+  // The window at the default settings. The misses still outstanding at the
+  // end would take some 30,000 cycles to drain, so only the counters that
+  // cannot move are read.
+  task automatic test_random_order();
+    run_limit = 60000;
+    start_up(0, 0);
+    random_order_window();
     wait_until_accepted(2000);
     wait_cycles(40);
     check_counters_partial();
