@@ -411,8 +411,10 @@ so the hub need not suppress it. The fill port delivers a page in any offset
 order, and every beat of a page once.
 
 Fill throughput is 28.8 GB/s, one beat per clk_core cycle, when the back end
-returns each page's fragments back to back. The bench measured 28.803 GB/s
-this way (r06). With all eight channels returning their pages interleaved,
+returns each page's fragments back to back, in any offset order. The bench
+run ``workload`` measured 28.803 GB/s with each page's offsets in order and
+with them in a random order, a fill beat in each of 40,000 cycles (RTL of
+``d820a4c``). With all eight channels returning their pages interleaved,
 the rate is bounded by 0.89 beats per cycle (25.6 GB/s), and the bench
 measured 23.014 GB/s (r06).
 

@@ -281,8 +281,9 @@ effect. A promote may arrive in the same cycle as its request, never before
 it.
 
 Throughput is one command and one fill beat per clk_core cycle when the
-back end returns each page's fragments back to back and ``fill_ready`` and
-``cmd_ready`` stay high. This is 28.8 GB/s at 900 MHz.
+back end returns each page's fragments back to back, in any offset order,
+and ``fill_ready`` and ``cmd_ready`` stay high. This is 28.8 GB/s at
+900 MHz.
 
 A promote to an IDLE die with an empty channel, no other command waiting and
 ``cmd_ready`` high reaches ``cmd_valid``, as the array read of that entry,

@@ -1,0 +1,108 @@
+r17: the drain change for pages in random offset order
+======================================================
+
+With each page's fragments back to back but its offsets in a random order,
+the RTL of ``f48da80`` lost 0 to 3 fill cycles in the 40,000 of the bench
+run ``random_order`` (2, 1 and 0 on seeds 1 to 3). ``d820a4c`` changes the
+drain so that none is lost, and r17 is the layout of that RTL.
+
+Cause
+-----
+
+A trace of the drain at each lost cycle (seed 1 of ``random_order``, RTL of
+``f48da80``) showed the same picture every time. Per slot, the columns are
+the arrived and unsent beats in bank pairs 0 to 3, ``R`` once the page's 128
+fragments are in and ``y`` with the slot's ready flag:
+
+::
+
+  cycle 5821  pick 2/3  block pair 2  slot 2 Ry 1/2/1/7  slot 3 -- 32/32/29/32
+  cycle 5824  pick 2/2  block pair 1  slot 2 Ry 0/1/1/6  slot 3 R- 32/32/32/32
+  cycle 5825  no pick   block pair 3  slot 2 Ry 0/0/1/6  slot 3 Ry 32/32/32/32
+
+Slot 2 was ending with seven of its last eleven beats in pair 3, which the
+scatter took at cycle 5825, and slot 3 had completed one cycle before, too
+late for the order registers. The fill port missed its beat four cycles
+later. Scatter and drain both move one beat per
+cycle and the scatter never stalled in the window, so the drain ran only
+the few beats behind the fill that start-up had left it. Each lost cycle
+put it one beat further behind, but a seed still lost a cycle or two in
+the window after 5,000 cycles of warm-up. The drain took the pairs in turn
+and skipped the one that the scatter took, so with random offsets a slot's
+unsent beats piled up in the pairs skipped most.
+
+Trials
+------
+
+Each trial is a change of the drain on the RTL of ``f48da80``, run as
+``random_order`` in Verilator at the bench's clocks, its 40,000-cycle
+window after 5,000 cycles of warm-up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drain
+     - seeds
+     - seeds that lose a cycle
+     - lost cycles
+   * - as at ``f48da80``
+     - 6
+     - 4
+     - 9
+   * - the slot's least-picked pairs first
+     - 8
+     - 5
+     - 6
+   * - a slot eligible and offered to the order in the cycle of its 128th fragment
+     - 10
+     - 10
+     - 23
+   * - both of the above
+     - 10
+     - 7
+     - 7
+   * - both, and the pairs that the scatter's slot still lacks first
+     - 12
+     - 6
+     - 7
+   * - early eligibility and the scatter's missing pairs first
+     - 12
+     - 10
+     - 23
+   * - an 8-cycle start hold alone
+     - 12
+     - 7
+     - 7
+   * - least-picked pairs first and a 4-cycle start hold (``d820a4c``)
+     - 40
+     - 0
+     - 0
+   * - the same with an 8-cycle hold
+     - 40
+     - 0
+     - 0
+   * - least-picked first, early eligibility and a 4-cycle hold
+     - 40
+     - 0
+     - 0
+
+Spreading the picks removed the pile-up but not the short lead of the
+drain, and the hold gave the lead but not the spread. Together they lost
+no cycle, so ``d820a4c`` takes the two smallest parts: a 6-bit pick count
+per slot and pair, a registered mask of each slot's least-picked pairs, and
+a 3-bit hold counter. The search and the drain order are unchanged. The
+hold costs a page without a waiter four cycles of latency when the drain
+was idle, and nothing at full rate.
+
+With the change, the bench run ``workload`` (which now ends with the
+random-order window), ``make check-fill-rate`` on seeds 1 to 3 and
+``random_order`` on seeds 1 to 28 had a fill beat in every cycle. The same
+drain with bit 2 of the primary slot register stuck at 0 lost 181 to 230
+cycles on every one of 40 seeds.
+
+Layout
+------
+
+r17 is ``make eco-round`` on a clean checkout of ``c1c6115`` (the RTL of
+``d820a4c`` and the bench that goes with it) with an empty ``build/``, at
+the flow's 8 threads.

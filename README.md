@@ -21,22 +21,27 @@ after it, a slot without a waiter could send while a waited-on slot had
 beats left, pages returned in random offset order lost fill cycles, a
 fragment right after a page's 128th was written into the page, and
 `req_ready` and `promote_ready` were high in the first clk_core cycle of
-`core_rst_n`. Each fault has a check that fails on the RTL before
-`f48da80`: the bench runs `reset_core`, `promote` and `errors`, and the own
-check `make check-fill-rate`. The last of them still fails (see Status).
-Release 1.0 is commit `e6ff39f` with layout r11, and holds the RTL before
-this change.
+`core_rst_n`. `f48da80` mended four of them and reduced the lost cycles,
+and `d820a4c` mends the fifth in the drain: each slot's least-picked bank
+pairs are read first, and a page without a waiter that finds the drain idle
+waits four cycles before its first pick. Each fault has a check that fails
+on the RTL before its mend: the bench runs `reset_core`, `promote`,
+`errors` and `workload`, and the own check `make check-fill-rate`. Release
+1.0 is commit `e6ff39f` with layout r11, and holds the RTL before these
+changes.
 
-r16 is the layout of this RTL: `make signoff` on a clean checkout of
-`f48da80` with an empty `build/`, at 8 threads, with no other run of the flow
-on the machine. It wrote the GDS 4 h 25 min into the make (detailed routing
-2 h 25 min 54 s at 41.6 GB, no overflow at global route, 0 markers at the
-router's end). Its sign-off run (`signoff run --record -j 10`, beside the route check
-step, the views and the own checks) ended **SIGNOFF PASS, 28 checks
+r16 is the layout of `f48da80`: `make signoff` on a clean checkout with an
+empty `build/`, at 8 threads, with no other run of the flow on the machine.
+It wrote the GDS 4 h 25 min into the make (detailed routing 2 h 25 min
+54 s at 41.6 GB, no overflow at global route, 0 markers at the router's
+end). Its sign-off run (`signoff run --record -j 10`, beside the route
+check step, the views and the own checks) ended **SIGNOFF PASS, 28 checks
 passed** (1 h 5 min), with setup +7.4 ps (func and capture, SS) and the
-worst hold +6.5 ps (shift, FF). The route check step (24 of its 32 strips)
-and the view check had not ended when r16 was stopped, so the make itself
-gave no result. The own checks on r16's
+worst hold +6.5 ps (shift, FF). The view check passed, and the route check
+step, stopped with the make at 24 of its 32 strips, was run again on the
+same database with its rule's command line: no marker kept (1,580 on the
+checker's window edges set aside), no net routed again, the checked
+database byte-identical to the one signed off. The own checks on r16's
 layout: the clock tree check passed at SS, TT and FF (clk_core 347.3 ps
 mean insertion delay and 56.4 ps skew at SS, clk_fl 344.5 ps and 26.5 ps),
 the capture pulse check passed untimed and timed at SS and FF, the scan
@@ -45,6 +50,10 @@ passed (24 bits known in 917 samples), and the floorplan check passed its
 27 items (utilization 53.8%, SLVT 5.4% at placement). The record is
 `runs/r16_rtl_faults.rst`.
 
+r17 is the layout of `d820a4c` (`runs/r17_fill_rate.rst`). It has not
+ended, so the RTL at this commit has no signed-off layout yet: r16 is the
+signed-off layout, and its RTL differs only in the drain.
+
 The runs before r16, from the first placement to r15, are kept in `runs/`
 with the run table `runs/runs.rst`.
 
@@ -52,39 +61,40 @@ with the run table `runs/runs.rst`.
 
 Each target against the figure of the run that the row names. Rows that
 name r11 are from the release run on `e6ff39f`, whose RTL predates
-`f48da80`; rows that name r16 are from its sign-off run (`--record`) on
-`f48da80`.
+`f48da80`; rows that name r16 are from its sign-off run (`--record`) or its
+own checks on `f48da80`. Function figures come from the bench on the RTL of
+`d820a4c`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | r16 sign-off run, `f48da80` |
-| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | bench `test=workload` on the RTL of `f48da80` |
-| fill bandwidth, pages back to back in random offset order | 28.8 GB/s, a beat in every cycle | not met: 28.799 GB/s at 900 MHz, 2 cycles without a beat in 40,000 (seed 1; 1 on seed 2, none on seed 3) | `make check-fill-rate` on the RTL of `f48da80`; pending |
-| fill bandwidth, pages interleaved | recorded | 23.806 GB/s | bench `test=interleaved` on the RTL of `f48da80` |
+| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | bench `test=workload` on the RTL of `d820a4c` |
+| fill bandwidth, pages back to back in random offset order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s at 1.111 ns (28.800 GB/s at 900 MHz), a beat in each of 40,000 cycles | bench `test=workload` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `d820a4c` |
+| fill bandwidth, pages interleaved | recorded | 23.762 GB/s | bench `test=interleaved` on the RTL of `d820a4c` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote`, in CI |
-| die outline | 2:1, long edge north | 327.78 x 163.89 um | r11 release run |
-| die area | at most 53,720 um2 | 53,719.9 um2 | r11 release run |
-| utilization of the core | 54% | 54.18% routed (sign-off) | r11 release run |
+| die outline | 2:1, long edge north | 327.78 x 163.89 um | r16 sign-off run |
+| die area | at most 53,720 um2 | 53,719.9 um2 | r16 sign-off run |
+| utilization of the core | 54% | 53.8% placed (`make check-floorplan`), 55.3% routed (sign-off figure) | r16 |
 | routed setup, SS / TT / FF | 0 | func and capture +7.4 / +175.3 / +251.6 ps; shift +503.4 / +624.2 / +691.0 ps; TNS 0 | r16 sign-off run |
 | routed hold, SS / TT / FF | 0 | func and capture +28.9 / +19.5 / +10.0 ps; shift +28.9 / +19.5 / +6.5 ps | r16 sign-off run |
 | insertion delay at SS, clk_core / clk_fl | 350 ps | 347.3 / 344.5 ps on routed parasitics | r16, `make check-clock-tree` |
 | skew, clk_core / clk_fl, SS / TT / FF | 80 ps | clk_core 56.4 / 48.9 / 45.6 ps, clk_fl 26.5 / 19.9 / 16.1 ps | r16, `make check-clock-tree` |
-| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | clk_core 28.8 ps at SS in func; clk_fl 9.9 ps at SS in func; clocks check pass, 27 of 27 items | r11 release run |
-| slew | 320 ps | none over; worst 298.4 / 260.5 / 255.6 ps at SS / TT / FF; electrical 19 of 19 | r11 release run |
-| clock pin slew | 60 ps at TT | worst 26.5 ps, none over | r11 release run |
+| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | clk_core 30.3 ps and clk_fl 12.3 ps at SS in func; clocks check pass, 27 of 27 items | r16 sign-off run |
+| slew | 320 ps | none over; worst 295.9 / 266.0 / 272.0 ps at SS / TT / FF; electrical 19 of 19 | r16 sign-off run |
+| clock pin slew | 60 ps at TT | worst 30.1 ps, none over | r16 sign-off run |
 | static IR drop per rail | 2% | worst rail 1.30% (9.12 mV); per rail in r11: VDD 1.13%, VSS 1.30% | r16 sign-off run (ir 2 of 2) |
 | DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r16 sign-off run |
-| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r11 release run |
+| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r16 sign-off run |
 | workload power | recorded | 115.6 mW | r16 sign-off run |
-| SLVT share of cells | 35% | 7.86%, 8,125 of 103,318 instances | r11 netlist |
+| SLVT share of cells | 35% | 6.76%, 7,399 of 109,394 instances | r16 netlist |
 | scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed over 2,595 shifts | r16 netlist (`make check-scan`) |
-| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.5% / 52.9% at SS and 50.3% at FF, 131 of 131 instances and 195 of 195 wires annotated | r11 (`make check-pulses`, untimed and `--timed`) |
-| view check | pass | 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner | r11 views (`make check-views`) |
+| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.6% / 52.9% at SS and 50.3% / 50.3% at FF; 134 of the cone's 136 instances carry delays, the 2 memory macros none | r16 (`make check-pulses`, untimed and `--timed`) |
+| view check | pass | 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner | r16 views (`make check-views`) |
 | control outputs known after reset | all | all 24 bits, 917 samples | synthesized netlist of the RTL of `f48da80`, run in r16 (`make check-reset-x`) |
 | floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 53.8% (cells, taps and macros), SLVT 5.4% at placement, 16 chains spread 0.1% | r16's placed database, `make check-floorplan` |
 | cells | about 50,000 | 101,429 synthesized, 109,380 placed in the routed database | r16 sign-off run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20; the survivors are listed below | function checks on the RTL of `f48da80` with this bench; CI runs it |
-| coverage, lines / branches | 90% | 99.17% / 98.78% | function checks on the RTL of `f48da80` with this bench |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20; the survivors are listed below | function checks on the RTL of `d820a4c` with this bench; CI runs it |
+| coverage, lines / branches | 90% | 99.19% / 98.82% | function checks on the RTL of `d820a4c` with this bench |
 
 ## Status
 
@@ -95,25 +105,19 @@ GDS; SIGNOFF PASS on r16 (RTL of `f48da80`) and with `--release` on r11 (the RTL
 hold in every mode and corner, slew, clock pin slew, port skew, static IR
 drop, drc, routing rules and lvs; the own clock-tree check at every corner;
 the view writer and view check; the timed pulse check; the scan, reset and
-floorplan checks.
+floorplan checks; one fill beat in every cycle with pages in random offset
+order (`make check-fill-rate` and the bench run `workload`, RTL of
+`d820a4c`).
 
 Open:
 
-- The fill rate with each page's fragments back to back in a random offset
-  order is short of one beat per cycle: `make check-fill-rate` loses 2, 1
-  and 0 cycles in 40,000 on seeds 1 to 3 with the RTL of `f48da80`
-  (0.99995 beats per cycle, 28.799 GB/s at 900 MHz on seed 1), against 5, 8
-  and 5 before it. At each lost cycle the slot being drained has its last
-  beats only in the bank pair that the scatter writes, and the next slot
-  completes in that cycle or the one before, too late for the order
-  registers to name it. Scatter and drain both run at one beat per clk_core
-  cycle, so the drain works a few cycles behind the fill with nothing to
-  absorb such a cycle. It stands in `signoff/pending`.
-- `make signoff` from an empty build folder has not ended as a whole. r16's
-  sign-off run passed, but it was stopped before its route check step and
-  view check ended (above).
-- Mutants 10 and 23 survive (below); 10 needs a test of a counter read that
-  starts while the clk_core side resynchronizes after `hresetn`.
+- The RTL of `d820a4c` has no finished layout. r17 ran `make eco-round`
+  on it and had reached the stage given in `runs/r17_fill_rate.rst` when
+  this commit was made; `make signoff` on it has not run. It stands in
+  `signoff/pending`.
+- Mutants 10 and 29 (all) and 97 and 102 (control) survive (below). 10
+  cannot be told apart at the ports from the reset state that the bench
+  starts in.
 - The ECO round does not insert buffers on the routed database. Detailed
   routing holds about 41 GB (r16: 41.6 GB at its peak, 2 h 25 min at 8
   threads) against the machine's 48 GB, and routing one net again takes as
@@ -121,17 +125,21 @@ Open:
   (`runs/r13_route_check.rst`, `runs/r14_threads_and_memory.rst`). The round
   swaps thresholds only; the fanout limit and the repair margins at global
   route carry slew and hold.
+- The reset check (`make check-reset-x`) makes no bus transfer, so a
+  handshake left uncleared by a reset but known after it (such as mutant
+  10 from an unlucky power-up state) passes it.
 
-Mutants that survive the bench (RTL of `f48da80`, bench of this commit), as
-the mutants check names them:
+Mutants that survive the bench (RTL of `d820a4c`, bench of this commit), as
+the mutants check names them. Mutant numbers follow the draw over the RTL,
+so they moved with `d820a4c`: 97 and 102 were 102 and 101 on the RTL of
+`f48da80`, where 23 also survived; 23 is caught now.
 
 | mutant | what it changes | evidence |
 |---|---|---|
-| 10, `ahb_reset` stuck at 0 as the reset of the clk_core side's snapshot receive state (`core_registers`) | after `hresetn` that state keeps the old toggle parity; the register side's toggle restarts at zero, so the clk_core side takes one snapshot of its own, returns the acknowledge to zero and the handshake is in step again before a counter read can use it | no run fails on it. No test yet reaches a counter read that starts while that extra snapshot is in flight; it stays open |
-| 23, bit 2 of the drain order's primary slot register stuck at 0 (`drain_order`) | the primary can only name slots 0 to 3, so slots 4 to 7 are drained through the backup slot, which the waiter order also governs | no run fails on it: the fill port shows another order between slots of one kind, which the Canberra-FS interface, Normal operation, leaves free, and no lost cycle in the bench's runs. `make check-fill-rate` was not run on it |
-| 101, `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
-| 102, a first-level `node_found` bit stuck at 1 in the drain order's primary search (`find_first`) | the primary search falls to slot 3 when none of slots 0 to 3 is ready, so a slot without a waiter can be named primary while a waited-on slot is ready | not killed. The run `promote` now lets no beat of a slot without a waiter leave ahead of the promoted slot beyond the five picked before the promote matched, and a second case in it makes the search wrap past such a slot. The primary named by the mutant is held back by the waiter rule, which applies to the primary and the backup slot alike, and the backup prefers waited-on slots, so the fill port shows the same beats in the same cycles as without the mutant in that case |
+| 10, `ahb_reset` stuck at 0 as the reset of the clk_core side's snapshot receive state (`core_registers`) | that state (seen, capture, ready and acknowledge toggle) is never cleared. After `hresetn` the register side's toggle restarts at zero, and the clk_core side follows it to zero within four clk_core cycles, or takes one snapshot of its own when clk_core leaves a reset held across `hresetn` | not killed. A scratch testbench outside the tree drove the RTL and the mutant side by side through their ports over 43,771 sequences (odd and even numbers of counter reads, then `hresetn` alone, `core_rst_n` held across `hresetn` and released from 6 ns before to 10 ns after it in 0.1 ns steps at 10 clk_core phases, and either reset falling into a waiting read) with a counter read as early as the interface allows. Both gave the same OKAY and ERROR responses, every value was a snapshot of the counter taken during its read, and the worst wait was 8 hclk cycles on the mutant and 7 on the RTL, against the interface's 16. The mutant hangs the first counter read only from a power-up state with the acknowledge toggle 1 and seen 0, which a four-state gate simulation of the synthesized mutant showed; the bench's simulator starts every flop at zero and cannot reach it |
 | 29, the fragment FIFO macro's read enable stuck high | nothing at the read path's outputs | full proof, `tests/cases/mutant_fifo_read_enable.sby` |
+| 97 (control), a first-level `node_found` bit stuck at 1 in the drain order's primary search (`find_first`) | the primary search falls to slot 3 when none of slots 0 to 3 is ready, so a slot without a waiter can be named primary while a waited-on slot is ready | not killed. The run `promote` lets no beat of a slot without a waiter leave ahead of the promoted slot beyond the five picked before the promote matched, and a second case in it makes the search wrap past such a slot. The primary named by the mutant is held back by the waiter rule, which applies to the primary and the backup slot alike, and the backup prefers waited-on slots, so the fill port shows the same beats in the same cycles as without the mutant in that case |
+| 102 (control), `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s on the RTL of `f48da80`, whose channel logic `d820a4c` leaves as it was; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
 
 The block is about 100,000 instances against the 50,000 estimated.
 
@@ -139,7 +147,8 @@ The block is about 100,000 instances against the 50,000 estimated.
 
 The RTL was frozen at `d69e463` and changed since at `2abf1b4`, for
 review finding R23 (`ahb_hreadyout` high in reset, as AHB-Lite requires),
-and at `f48da80`, for the five faults above, each shown by a failing test.
+and at `f48da80` and `d820a4c`, for the five faults above, each shown by a
+failing test.
 Any further RTL change needs a reason from a report, a review or a failing
 test.
 
@@ -165,8 +174,9 @@ netlist, SPEF, the three mode SDCs and the pin file) under `build/views`.
 plan, the netlist and flat timing of the routed database (within 2 ps), and
 `make check-pulses` runs the capture pulse check untimed and with SDF at SS
 and FF. `make check-fill-rate` runs the bench run `random_order`, which is
-not one of the sign-off bench's twelve runs, on three seeds and requires a
-fill beat in every cycle of its window.
+not one of the sign-off bench's twelve runs, on three seeds at the default
+settings and requires a fill beat in every cycle of its window. The run
+`workload` ends with the same window at its own settings.
 `signoff run signoff/canberra_fs.toml --release` runs the release bars,
 with nothing open allowed.
 `make model` runs the two Murphi protocol models.
