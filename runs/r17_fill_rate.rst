@@ -106,3 +106,44 @@ Layout
 r17 is ``make eco-round`` on a clean checkout of ``c1c6115`` (the RTL of
 ``d820a4c`` and the bench that goes with it) with an empty ``build/``, at
 the flow's 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - r17
+     - r16
+   * - synthesis (yosys)
+     - 7 min 55 s; 104,104 cells, 26,412 um2
+     - 8 min 9 s; 101,443 cells, 26,069 um2
+   * - floorplan, placement
+     - 2 min 23 s, 23 min 7 s
+     - 3 min 12 s, 24 min 23 s
+   * - clock tree and repair
+     - 29 min 36 s, 3.1 GB; 5,904 hold buffers (943 s)
+     - 28 min 13 s, 3.0 GB; 6,311 hold buffers (776 s)
+
+The drain change adds 2,661 cells (2.6%) and 343 um2, mostly the pick
+counters and the masks of least-picked pairs. On the placed database the
+floorplan check passed its 27 items (utilization 54.5%, SLVT 6,810 of
+111,023 cells or 6.1%, 16 chains of 994 to 995 flops), and ``signoff run
+--early`` passed lock, placement, exceptions, constrained and sdc.
+
+Timing at placement, slow corner, ideal clocks (``make place-timing``):
+clk_core -112.0 ps, TNS -61,490 ps, worst hold -15.4 ps. The worst paths
+run from the ``fill_ready`` pin through its buffer tree into the fill
+skid's 256 data registers, whose input budget only the clock tree
+relieves; r16's worst at the same point was -66.9 ps, at the request
+intake. After the tree and its repair the worst setup slack was +17.7 ps
+and the worst hold +12.4 ps (r16: +25.2 and +15.0), the last endpoint that
+repair worked on a queue macro's address pin, not the drain:
+
+::
+
+  clk_core: registers' mean arrival 350.5 ps on a fresh estimate
+  clk_fl: registers' mean arrival 349.8 ps on a fresh estimate
+  worst slack max -150.49
+  worst slack min -79.66
+  [INFO RSZ-0032] Inserted 5904 hold buffers.
+  worst slack max 17.73
+  worst slack min 12.42

@@ -353,10 +353,28 @@ has a record beside this table.
      -
    * - r16
      -
-     - sign-off run: SIGNOFF PASS, 28 passed (route check step and view check not ended at the stop)
+     - sign-off run: SIGNOFF PASS, 28 passed; view check passed; the route check step, run again on the same database after the stop, kept no marker and routed no net again
      - +7.4
      - 0
      - +6.5
      - 0
      - pass
      - 109,380 placed
+   * - r17
+     - ``make eco-round`` on a clean checkout of ``c1c6115`` (the drain change of ``d820a4c``), empty build folder
+     - placement
+     - -112.0
+     - -61,490.3
+     - -15.4
+     -
+     -
+     - 104,104 synthesized
+   * - r17
+     -
+     - clock tree (5,904 hold buffers)
+     - +17.7
+     -
+     - +12.4
+     -
+     -
+     -
