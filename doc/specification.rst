@@ -632,7 +632,9 @@ run               what it covers
 The model counterexamples M1 to M3 and the abort case of the slot table are
 covered by ``reset_fl``, which will gain a directed case for each. A
 four-state simulation checks that no control output is unknown after reset,
-including ``fill_last``.
+including ``fill_last``, and that three counter reads after reset complete
+with known data, since the snapshot handshake shows unknown state only once
+a read uses it.
 
 Floorplan
 ---------

@@ -17,6 +17,9 @@ module reset_x_tb;
   reg core_rst_n = 1'b0;
   reg fl_rst_n = 1'b0;
   reg hresetn = 1'b0;
+  reg         ahb_hsel = 1'b0;
+  reg  [11:0] ahb_haddr = 12'd0;
+  reg  [1:0]  ahb_htrans = 2'd0;
 
   wire         req_ready;
   wire         promote_ready;
@@ -61,9 +64,9 @@ module reset_x_tb;
     .frag_data     (256'd0),
     .frag_slot     (3'd0),
     .frag_offset   (7'd0),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     (12'd0),
-    .ahb_htrans    (2'd0),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (1'b0),
     .ahb_hsize     (3'd2),
     .ahb_hwdata    (32'd0),
@@ -86,6 +89,9 @@ module reset_x_tb;
   reg [8*12-1:0] phase = "in reset";
   reg checking = 1'b0;
   integer samples = 0;
+  integer reads_done = 0;
+  integer read;
+  integer waits;
   integer index;
 
   function string name(input integer bit_index);
@@ -128,9 +134,38 @@ module reset_x_tb;
       $display("reset_x: FAIL, control outputs unknown (%b)", unknown);
     else if (samples < 800)
       $display("reset_x: FAIL, only %0d samples", samples);
+    else if (reads_done != 3)
+      $display("reset_x: FAIL, %0d of 3 counter reads after reset completed with known data", reads_done);
     else
-      $display("reset_x: PASS, 24 control output bits known in %0d samples", samples);
+      $display("reset_x: PASS, 24 control output bits known in %0d samples, 3 counter reads after reset completed", samples);
     $finish;
+  end
+
+  // Counter reads after reset. The clock-crossing handshake behind them
+  // must start from known state, which the outputs alone do not show until
+  // a read uses it.
+  initial begin
+    #300.05;
+    for (read = 0; read < 3; read = read + 1) begin
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_haddr = 12'h010;
+      ahb_htrans = 2'b10;
+      @(negedge hclk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      waits = 0;
+      while (ahb_hreadyout !== 1'b1 && waits < 40) begin
+        @(negedge hclk);
+        waits = waits + 1;
+      end
+      if (ahb_hreadyout !== 1'b1)
+        $display("reset_x: counter read %0d after reset still waits after %0d hclk cycles, ahb_hreadyout %b", read, waits, ahb_hreadyout);
+      else if (^ahb_hrdata === 1'bx || ahb_hresp !== 1'b0)
+        $display("reset_x: counter read %0d after reset ends with ahb_hresp %b and data %h", read, ahb_hresp, ahb_hrdata);
+      else
+        reads_done = reads_done + 1;
+    end
   end
 
 endmodule

@@ -90,7 +90,7 @@ own checks on `f48da80`. Function figures come from the bench on the RTL of
 | scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed over 2,595 shifts | r16 netlist (`make check-scan`) |
 | capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.6% / 52.9% at SS and 50.3% / 50.3% at FF; 134 of the cone's 136 instances carry delays, the 2 memory macros none | r16 (`make check-pulses`, untimed and `--timed`) |
 | view check | pass | 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner | r16 views (`make check-views`) |
-| control outputs known after reset | all | all 24 bits, 917 samples | synthesized netlist of the RTL of `f48da80`, run in r16 (`make check-reset-x`) |
+| control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | synthesized netlist of the RTL of `d820a4c` (`make check-reset-x`) |
 | floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 53.8% (cells, taps and macros), SLVT 5.4% at placement, 16 chains spread 0.1% | r16's placed database, `make check-floorplan` |
 | cells | about 50,000 | 101,429 synthesized, 109,380 placed in the routed database | r16 sign-off run |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20; the survivors are listed below | function checks on the RTL of `d820a4c` with this bench; CI runs it |
@@ -115,9 +115,9 @@ Open:
   on it and had reached the stage given in `runs/r17_fill_rate.rst` when
   this commit was made; `make signoff` on it has not run. It stands in
   `signoff/pending`.
-- Mutants 10 and 29 (all) and 97 and 102 (control) survive (below). 10
-  cannot be told apart at the ports from the reset state that the bench
-  starts in.
+- Mutants 10 and 29 (all) and 97 and 102 (control) survive the bench
+  (below). 10 cannot be told apart at the ports from the reset state that
+  the bench starts in; the four-state reset check fails on it.
 - The ECO round does not insert buffers on the routed database. Detailed
   routing holds about 41 GB (r16: 41.6 GB at its peak, 2 h 25 min at 8
   threads) against the machine's 48 GB, and routing one net again takes as
@@ -125,9 +125,6 @@ Open:
   (`runs/r13_route_check.rst`, `runs/r14_threads_and_memory.rst`). The round
   swaps thresholds only; the fanout limit and the repair margins at global
   route carry slew and hold.
-- The reset check (`make check-reset-x`) makes no bus transfer, so a
-  handshake left uncleared by a reset but known after it (such as mutant
-  10 from an unlucky power-up state) passes it.
 
 Mutants that survive the bench (RTL of `d820a4c`, bench of this commit), as
 the mutants check names them. Mutant numbers follow the draw over the RTL,
@@ -136,7 +133,7 @@ so they moved with `d820a4c`: 97 and 102 were 102 and 101 on the RTL of
 
 | mutant | what it changes | evidence |
 |---|---|---|
-| 10, `ahb_reset` stuck at 0 as the reset of the clk_core side's snapshot receive state (`core_registers`) | that state (seen, capture, ready and acknowledge toggle) is never cleared. After `hresetn` the register side's toggle restarts at zero, and the clk_core side follows it to zero within four clk_core cycles, or takes one snapshot of its own when clk_core leaves a reset held across `hresetn` | not killed. A scratch testbench outside the tree drove the RTL and the mutant side by side through their ports over 43,771 sequences (odd and even numbers of counter reads, then `hresetn` alone, `core_rst_n` held across `hresetn` and released from 6 ns before to 10 ns after it in 0.1 ns steps at 10 clk_core phases, and either reset falling into a waiting read) with a counter read as early as the interface allows. Both gave the same OKAY and ERROR responses, every value was a snapshot of the counter taken during its read, and the worst wait was 8 hclk cycles on the mutant and 7 on the RTL, against the interface's 16. The mutant hangs the first counter read only from a power-up state with the acknowledge toggle 1 and seen 0, which a four-state gate simulation of the synthesized mutant showed; the bench's simulator starts every flop at zero and cannot reach it |
+| 10, `ahb_reset` stuck at 0 as the reset of the clk_core side's snapshot receive state (`core_registers`) | that state (seen, capture, ready and acknowledge toggle) is never cleared. After `hresetn` the register side's toggle restarts at zero, and the clk_core side follows it to zero within four clk_core cycles, or takes one snapshot of its own when clk_core leaves a reset held across `hresetn` | not killed. A scratch testbench outside the tree drove the RTL and the mutant side by side through their ports over 43,771 sequences (odd and even numbers of counter reads, then `hresetn` alone, `core_rst_n` held across `hresetn` and released from 6 ns before to 10 ns after it in 0.1 ns steps at 10 clk_core phases, and either reset falling into a waiting read) with a counter read as early as the interface allows. Both gave the same OKAY and ERROR responses, every value was a snapshot of the counter taken during its read, and the worst wait was 8 hclk cycles on the mutant and 7 on the RTL, against the interface's 16. The mutant hangs every counter read only from a power-up state with the acknowledge toggle 1 and seen 0; the bench's simulator starts every flop at zero and cannot reach it. The four-state reset check reaches it: `make check-reset-x` makes three counter reads after reset, which complete on the RTL and never end on this change (`tests/cases/reset_x_snapshot_reset.patch`, `ahb_hreadyout` still low after 40 hclk cycles) |
 | 29, the fragment FIFO macro's read enable stuck high | nothing at the read path's outputs | full proof, `tests/cases/mutant_fifo_read_enable.sby` |
 | 97 (control), a first-level `node_found` bit stuck at 1 in the drain order's primary search (`find_first`) | the primary search falls to slot 3 when none of slots 0 to 3 is ready, so a slot without a waiter can be named primary while a waited-on slot is ready | not killed. The run `promote` lets no beat of a slot without a waiter leave ahead of the promoted slot beyond the five picked before the promote matched, and a second case in it makes the search wrap past such a slot. The primary named by the mutant is held back by the waiter rule, which applies to the primary and the backup slot alike, and the backup prefers waited-on slots, so the fill port shows the same beats in the same cycles as without the mutant in that case |
 | 102 (control), `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s on the RTL of `f48da80`, whose channel logic `d820a4c` leaves as it was; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
