@@ -122,6 +122,9 @@ the flow's 8 threads.
    * - clock tree and repair
      - 29 min 36 s, 3.1 GB; 5,904 hold buffers (943 s)
      - 28 min 13 s, 3.0 GB; 6,311 hold buffers (776 s)
+   * - global route and repair
+     - 29 min 32 s, 4.7 GB; 45 slew, 14 setup and 413 hold buffers (598 s); setup +25.2 ps, hold +15.0 ps; no overflow
+     - 24 min 12 s, 4.5 GB; 44 slew, 21 setup and 422 hold buffers (535 s); setup +25.0 ps, hold +15.0 ps; no overflow
 
 The drain change adds 2,661 cells (2.6%) and 343 um2, mostly the pick
 counters and the masks of least-picked pairs. On the placed database the
@@ -147,3 +150,7 @@ repair worked on a queue macro's address pin, not the drain:
   [INFO RSZ-0032] Inserted 5904 hold buffers.
   worst slack max 17.73
   worst slack min 12.42
+
+At global route the repair ended at its margins, with the last worst
+endpoint in the slot table's arrival bitmap; detailed routing started with
+no overflow.

@@ -378,3 +378,12 @@ has a record beside this table.
      -
      -
      -
+   * - r17
+     -
+     - global route (45 slew, 14 setup and 413 hold buffers)
+     - +25.2
+     -
+     - +15.0
+     - 0
+     -
+     -
