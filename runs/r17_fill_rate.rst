@@ -125,6 +125,9 @@ the flow's 8 threads.
    * - global route and repair
      - 29 min 32 s, 4.7 GB; 45 slew, 14 setup and 413 hold buffers (598 s); setup +25.2 ps, hold +15.0 ps; no overflow
      - 24 min 12 s, 4.5 GB; 44 slew, 21 setup and 422 hold buffers (535 s); setup +25.0 ps, hold +15.0 ps; no overflow
+   * - detailed route
+     - 2 h 27 min 45 s, 41.6 GB
+     - 2 h 25 min 54 s, 41.6 GB
 
 The drain change adds 2,661 cells (2.6%) and 343 um2, mostly the pick
 counters and the masks of least-picked pairs. On the placed database the
@@ -154,3 +157,35 @@ repair worked on a queue macro's address pin, not the drain:
 At global route the repair ended at its margins, with the last worst
 endpoint in the slot table's arrival bitmap; detailed routing started with
 no overflow.
+
+Detailed routing, markers and time of each pass (pin access 9:57 in
+r17, 8:31 in r16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - r17
+     - r16
+   * - 0
+     - 31,412, 43:23
+     - 31,138, 42:02
+   * - 1
+     - 4,354, 51:04
+     - 4,267, 49:50
+   * - 2
+     - 3,027, 26:03
+     - 3,117, 27:44
+   * - 3
+     - 78, 13:23
+     - 76, 13:51
+   * - 4 and on
+     - 4, 4 and 0 in three passes (2:38)
+     - 0, 0:52
+
+Nothing else used the machine during detailed routing, and the router's
+antenna check found no violation. r17 was stopped once the routed database
+and its fill were written, before its ECO round. Not run on r17: the ECO
+round, the route check step, the finish steps and the GDS, the views, the
+sign-off run and the own checks on the routed layout. They are the next
+steps, from r17's routed database.

@@ -387,3 +387,12 @@ has a record beside this table.
      - 0
      -
      -
+   * - r17
+     -
+     - detailed route, 2 h 27 min 45 s and 41.6 GB; 31,412 markers after the first pass
+     -
+     -
+     -
+     -
+     - 0
+     -

@@ -50,9 +50,14 @@ passed (24 bits known in 917 samples), and the floorplan check passed its
 27 items (utilization 53.8%, SLVT 5.4% at placement). The record is
 `runs/r16_rtl_faults.rst`.
 
-r17 is the layout of `d820a4c` (`runs/r17_fill_rate.rst`). It has not
-ended, so the RTL at this commit has no signed-off layout yet: r16 is the
-signed-off layout, and its RTL differs only in the drain.
+r17 is the layout of `d820a4c` (`runs/r17_fill_rate.rst`): `make
+eco-round` on a clean checkout of `c1c6115` with an empty `build/`, at 8
+threads. It reached the routed database with no overflow at global route
+(setup +25.2 ps and hold +15.0 ps at the repair margins) and 0 markers at
+the detailed router's end (2 h 27 min 45 s at 41.6 GB), and was stopped
+before its ECO round. The RTL at this commit therefore has no signed-off
+layout yet: r16 is the signed-off layout, and its RTL differs only in the
+drain.
 
 The runs before r16, from the first placement to r15, are kept in `runs/`
 with the run table `runs/runs.rst`.
@@ -111,10 +116,12 @@ order (`make check-fill-rate` and the bench run `workload`, RTL of
 
 Open:
 
-- The RTL of `d820a4c` has no finished layout. r17 ran `make eco-round`
-  on it and had reached the stage given in `runs/r17_fill_rate.rst` when
-  this commit was made; `make signoff` on it has not run. It stands in
-  `signoff/pending`.
+- The RTL of `d820a4c` has no finished layout. r17 reached the routed
+  database (0 markers) and was stopped before its ECO round; the ECO
+  round, the route check step, the GDS, the views, the sign-off run and
+  the own checks on its layout have not run. It stands in
+  `signoff/pending`. The integration notes keep the figures of release 1.0
+  (r11) until that layout is signed off.
 - Mutants 10 and 29 (all) and 97 and 102 (control) survive the bench
   (below). 10 cannot be told apart at the ports from the reset state that
   the bench starts in; the four-state reset check fails on it.
