@@ -375,7 +375,7 @@ cycles.
      - once the first settings transfer has landed, no array read or data-out is issued until READ_TIME cycles have passed and the fragment port has then been quiet for QUIET_TIME cycles (the restart hold); fragments that arrive meanwhile are dropped and counted
      - 512 + 64 = 576 cycles, 640 ns
    * - ``core_rst_n`` or ``fl_rst_n`` released
-     - the back end returns no fragment of a command issued before the reset later than READ_TIME plus QUIET_TIME cycles after the reset ends, counted with the smallest READ_TIME and QUIET_TIME in use from the end of the reset to the end of the hold, because a later one would be written into a slot that may hold another page
+     - the back end returns no fragment of a command issued before the reset or at its first three clk_core edges later than READ_TIME plus QUIET_TIME cycles after the reset ends, counted with the smallest READ_TIME and QUIET_TIME in use from the end of the reset to the end of the hold, because a later one would be written into a slot that may hold another page
      - 576 cycles, 640 ns
 
 Registers may be written while ``core_rst_n`` is held. No settings transfer

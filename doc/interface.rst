@@ -385,13 +385,15 @@ Resets
 The restart hold follows the end of ``core_rst_n`` or of ``fl_rst_n``. No
 array read and no data-out is issued until READ_TIME cycles have passed and
 then the fragment port has been quiet for QUIET_TIME cycles. Fragments that
-arrive during the hold belong to commands issued before the reset, and they
-are dropped and counted in FRAGMENTS_DROPPED. The hold starts once the
+arrive during the hold belong to commands issued before the reset or at its
+first three clk_core edges, and they are dropped and counted in
+FRAGMENTS_DROPPED. The hold starts once the
 first settings transfer after the reset has landed. It takes the READ_TIME
 in use when its READ_TIME phase starts, and the QUIET_TIME in use whenever
 its quiet phase starts or is restarted by a fragment. The back end must not
-return fragments for commands issued before a reset later than READ_TIME
-plus QUIET_TIME cycles after that reset ends, counted with the smallest
+return fragments for commands issued before a reset or at its first three
+clk_core edges later than READ_TIME plus QUIET_TIME cycles after that reset
+ends, counted with the smallest
 READ_TIME and QUIET_TIME in use from the end of the reset to the end of the
 hold.
 

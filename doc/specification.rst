@@ -362,8 +362,8 @@ Restart hold
 
 ``restart_control`` holds the block after ``core_rst_n`` or ``fl_rst_n``
 (``abort``) so that no command reaches a die that may still be busy and no
-fragment of a command issued before the reset is written. It steps through
-these phases:
+fragment of a command issued before the reset or at its first three clk_core
+edges is written. It steps through these phases:
 
 #. the reset itself,
 #. waiting for the first settings transfer after the reset
