@@ -18,6 +18,8 @@ module drain
 
   input  logic                 block_valid,
   input  logic [1:0]           block_pair,
+  input  logic                 block_next_valid,
+  input  logic [1:0]           block_next_pair,
 
   output logic [3:0]           read_valid,
   output logic [7:0]           read_row,
@@ -42,24 +44,36 @@ module drain
   logic [4:0]       candidate_index [SLOTS][4];
   logic [SLOTS-1:0] slot_ready;
   logic [SLOTS-1:0] last_hold;
+  logic [SLOTS-1:0] idle_hold;
+  logic [3:0]       search_found [SLOTS];
   logic [31:0]      sent_row_hit;
 
   logic [2:0]       primary_slot;
   logic             primary_valid;
   logic [2:0]       backup_slot;
   logic             backup_valid;
+  logic [3:0]       blocked_next;
+  logic [SLOTS-1:0] spare_readable;
+  logic [SLOTS-1:0] spare_waited;
+  logic [SLOTS-1:0] spare_choice;
+  logic             spare_found;
+  logic [2:0]       spare_next;
+  logic [2:0]       spare_slot;
+  logic             spare_valid;
 
   logic [3:0]       blocked;
   logic             waited_left;
-  logic             primary_allowed;
-  logic             backup_allowed;
   logic [3:0]       primary_usable;
   logic [3:0]       backup_usable;
+  logic [3:0]       spare_usable;
   logic [3:0]       primary_behind;
   logic [3:0]       backup_behind;
+  logic [3:0]       spare_behind;
   logic [3:0]       primary_preferred;
   logic [3:0]       backup_preferred;
+  logic [3:0]       spare_preferred;
   logic             use_primary;
+  logic             use_backup;
   logic [3:0]       lane_usable;
   logic [3:0]       lane_preferred;
   logic [5:0]       pair_picks [SLOTS][4];
@@ -110,6 +124,7 @@ module drain
     assign issued_127 = in_sent ? (slot_sent_count[slot] == 8'(BEATS - 2)) : (slot_sent_count[slot] == 8'(BEATS - 1));
     assign issued_now = issue & (pick_slot == slot);
     assign last_hold[slot] = ~slot_received[slot] & (issued_now ? issued_126 : issued_127);
+    assign idle_hold[slot] = ~slot_received[slot] & issued_127;
 
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
       logic [31:0] waiting;
@@ -154,6 +169,7 @@ module drain
         .index (index_after)
       );
 
+      assign search_found[slot][pair] = found;
       assign picked_here = issue & (pick_slot == slot) & (pick_pair == pair);
       assign candidate_found[slot][pair] = (picked_here ? found_after : found) & eligible[slot] & ~last_hold[slot];
 
@@ -216,29 +232,77 @@ module drain
     .backup_valid  (backup_valid)
   );
 
+  // Spare slot for the next cycle, used when neither the primary nor the
+  // backup has a free pair. A slot that is not named now cannot be picked in
+  // this cycle, so its next candidates are this cycle's search results, and
+  // it qualifies with one of them outside the pair that the scatter takes
+  // next. A named slot may lose one pair to this cycle's pick and needs two.
+  // The spare is therefore readable whenever it is used.
+  always_comb begin
+    blocked_next = '0;
+    blocked_next[block_next_pair] = block_next_valid;
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_spare
+    logic [3:0] next_free;
+    logic       named;
+    logic       one_free;
+    logic       two_free;
+
+    assign next_free = search_found[slot] & {4{eligible[slot] & ~idle_hold[slot]}} & ~blocked_next;
+    assign named = (primary_valid & (primary_slot == slot)) | (backup_valid & (backup_slot == slot)) |
+      (spare_valid & (spare_slot == slot));
+    assign one_free = |next_free;
+    assign two_free = (next_free[0] & (next_free[1] | next_free[2] | next_free[3])) |
+      (next_free[1] & (next_free[2] | next_free[3])) | (next_free[2] & next_free[3]);
+    assign spare_readable[slot] = named ? two_free : one_free;
+  end
+
+  // waited-on slots first
+  assign spare_waited = spare_readable & slot_waiter;
+  assign spare_choice = (|spare_waited) ? spare_waited : spare_readable;
+
+  find_first #(.WIDTH(SLOTS)) u_spare (
+    .bits  (spare_choice),
+    .found (spare_found),
+    .index (spare_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spare_slot <= spare_next;
+  end
+
   // pick a pair that the scatter leaves free next cycle
   always_comb begin
     blocked = '0;
     blocked[block_pair] = block_valid;
   end
 
-  // no slot without a waiter sends while a slot with one has beats left
-  assign waited_left = |(slot_ready & slot_waiter);
-  assign primary_allowed = primary_valid & (slot_waiter[primary_slot] | ~waited_left);
-  assign backup_allowed = backup_valid & (slot_waiter[backup_slot] | ~waited_left);
-
-  assign primary_usable = candidate_valid[primary_slot] & ~blocked & {4{primary_allowed}};
-  assign backup_usable = candidate_valid[backup_slot] & ~blocked & {4{backup_allowed}};
+  // primary, else backup, else spare
+  assign primary_usable = candidate_valid[primary_slot] & ~blocked & {4{primary_valid}};
+  assign backup_usable = candidate_valid[backup_slot] & ~blocked & {4{backup_valid}};
+  assign spare_usable = candidate_valid[spare_slot] & ~blocked & {4{spare_valid}};
   assign use_primary = |primary_usable;
-  assign lane_usable = use_primary ? primary_usable : backup_usable;
-  assign pick_slot = use_primary ? primary_slot : backup_slot;
+  assign use_backup = |backup_usable;
+  assign lane_usable = use_primary ? primary_usable : use_backup ? backup_usable : spare_usable;
+  assign pick_slot = use_primary ? primary_slot : use_backup ? backup_slot : spare_slot;
 
   // pairs behind first, each slot's preference ahead of the slot choice
   assign primary_behind = primary_usable & pair_behind[primary_slot];
   assign backup_behind = backup_usable & pair_behind[backup_slot];
+  assign spare_behind = spare_usable & pair_behind[spare_slot];
   assign primary_preferred = (|primary_behind) ? primary_behind : primary_usable;
   assign backup_preferred = (|backup_behind) ? backup_behind : backup_usable;
-  assign lane_preferred = use_primary ? primary_preferred : backup_preferred;
+  assign spare_preferred = (|spare_behind) ? spare_behind : spare_usable;
+  assign lane_preferred = use_primary ? primary_preferred : use_backup ? backup_preferred : spare_preferred;
 
   // then in turn after the last pair used
   assign lane_after = lane_preferred & (4'b1110 << last_pair);
@@ -259,7 +323,8 @@ module drain
 
   assign pick_pair = after_found ? after_pair : wrap_pair;
 
-  assign pick_index = use_primary ? candidate_index[primary_slot][pick_pair] : candidate_index[backup_slot][pick_pair];
+  assign pick_index = use_primary ? candidate_index[primary_slot][pick_pair] :
+                      use_backup ? candidate_index[backup_slot][pick_pair] : candidate_index[spare_slot][pick_pair];
 
   // Start hold. A page without a waiter that finds the drain idle waits
   // four cycles before its first pick, so that the drain runs that far
@@ -274,6 +339,7 @@ module drain
     end
   end
 
+  assign waited_left = |(slot_ready & slot_waiter);
   assign start_hold = (hold_count != '0) & ~waited_left;
   assign issue = pick_found & (credit != '0) & ~start_hold;
 

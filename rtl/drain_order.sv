@@ -26,6 +26,7 @@ module drain_order
   logic [2:0]       backup_wrap_slot;
   logic             backup_from_found;
   logic [2:0]       backup_from_slot;
+  logic [2:0]       primary_next;
 
   assign waited_ready = slot_ready & slot_waiter;
 
@@ -45,16 +46,18 @@ module drain_order
     .index (primary_wrap_slot)
   );
 
-  // backup: the next ready slot after the current one, waited-on slots first
+  assign primary_next = primary_from_found ? primary_from_slot : primary_wrap_slot;
+
+  // backup: the next ready slot after the new primary, waited-on slots first
   always_comb begin
     other_ready = slot_ready;
-    other_ready[primary_slot] = 1'b0;
+    other_ready[primary_next] = 1'b0;
   end
 
   assign other_waited = other_ready & slot_waiter;
   assign backup_choice = (|other_waited) ? other_waited : other_ready;
 
-  assign backup_from = backup_choice & ({SLOTS{1'b1}} << primary_slot);
+  assign backup_from = backup_choice & ({SLOTS{1'b1}} << primary_next);
 
   find_first #(.WIDTH(SLOTS)) u_backup_from (
     .bits  (backup_from),

@@ -24,7 +24,9 @@ module scatter
   output logic [BEAT_BITS-1:0] write_data,
 
   output logic                 block_valid,
-  output logic [1:0]           block_pair
+  output logic [1:0]           block_pair,
+  output logic                 block_next_valid,
+  output logic [1:0]           block_next_pair
 );
 
   logic                 stage_valid;
@@ -84,5 +86,7 @@ module scatter
   // the drain keeps off this pair whether or not the fragment is kept
   assign block_valid = stage_valid;
   assign block_pair = stage_offset[1:0];
+  assign block_next_valid = in_valid;
+  assign block_next_pair = in_offset[1:0];
 
 endmodule

@@ -55,6 +55,8 @@ module staging
   logic [BEAT_BITS-1:0] write_data;
   logic                 block_valid;
   logic [1:0]           block_pair;
+  logic                 block_next_valid;
+  logic [1:0]           block_next_pair;
 
   logic [3:0]           read_valid;
   logic [7:0]           read_row;
@@ -123,7 +125,9 @@ module staging
     .write_row           (write_row),
     .write_data          (write_data),
     .block_valid         (block_valid),
-    .block_pair          (block_pair)
+    .block_pair          (block_pair),
+    .block_next_valid    (block_next_valid),
+    .block_next_pair     (block_next_pair)
   );
 
   // bank pair n holds the beats with offset[1:0] == n
@@ -141,31 +145,33 @@ module staging
   end
 
   drain #(.CREDITS(SKID_DEPTH)) u_drain (
-    .clk             (clk),
-    .reset           (reset),
-    .slot_busy       (slot_busy),
-    .slot_waiter     (slot_waiter),
-    .slot_complete   (slot_complete),
-    .slot_received   (slot_received),
-    .slot_owner      (slot_owner),
-    .slot_arrival    (slot_arrival),
-    .slot_sent       (slot_sent),
-    .slot_sent_count (slot_sent_count),
-    .block_valid     (block_valid),
-    .block_pair      (block_pair),
-    .read_valid      (read_valid),
-    .read_row        (read_row),
-    .read_data       (read_data),
-    .sent_valid      (sent_valid),
-    .sent_slot       (sent_slot),
-    .sent_offset     (sent_offset),
-    .beat_valid      (beat_valid),
-    .beat_data       (beat_data),
-    .beat_slot       (beat_slot),
-    .beat_id         (beat_id),
-    .beat_offset     (beat_offset),
-    .beat_last       (beat_last),
-    .beat_taken      (beat_taken)
+    .clk              (clk),
+    .reset            (reset),
+    .slot_busy        (slot_busy),
+    .slot_waiter      (slot_waiter),
+    .slot_complete    (slot_complete),
+    .slot_received    (slot_received),
+    .slot_owner       (slot_owner),
+    .slot_arrival     (slot_arrival),
+    .slot_sent        (slot_sent),
+    .slot_sent_count  (slot_sent_count),
+    .block_valid      (block_valid),
+    .block_pair       (block_pair),
+    .block_next_valid (block_next_valid),
+    .block_next_pair  (block_next_pair),
+    .read_valid       (read_valid),
+    .read_row         (read_row),
+    .read_data        (read_data),
+    .sent_valid       (sent_valid),
+    .sent_slot        (sent_slot),
+    .sent_offset      (sent_offset),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .beat_slot        (beat_slot),
+    .beat_id          (beat_id),
+    .beat_offset      (beat_offset),
+    .beat_last        (beat_last),
+    .beat_taken       (beat_taken)
   );
 
   fill_skid #(.DEPTH(SKID_DEPTH)) u_fill (
