@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # one fill beat in every clk_core cycle with each page's fragments back to
-# back in a random offset order: bench run random_order on three seeds
+# back in a random offset order, without and with waiters: bench runs
+# random_order and waiters_random_order on three seeds
 # usage: scripts/check_fill_rate.sh [RTL_FOLDER]
 set -euo pipefail
 rtl=${1:-rtl}
@@ -22,16 +23,19 @@ timeout 1800 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lin
   { echo "fill_rate: FAIL, verilator stopped, see $out/build.log"; exit 1; }
 
 status=0
-for seed in 1 2 3; do
-  log="$out/seed_$seed.log"
-  timeout 600 "$out/obj/bench" +test=random_order +seed=$seed +period_ns=1.111 > "$log" 2>&1 || true
-  figure=$(grep '^random order:' "$log" || echo "random order: no figure printed")
-  if grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
-    echo "fill_rate: seed $seed pass, $figure"
-  else
-    echo "fill_rate: seed $seed FAIL, $figure; $(grep -m 1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
-    status=1
-  fi
+for test in random_order waiters_random_order; do
+  label=${test//_/ }
+  for seed in 1 2 3; do
+    log="$out/${test}_seed_$seed.log"
+    timeout 600 "$out/obj/bench" +test=$test +seed=$seed +period_ns=1.111 > "$log" 2>&1 || true
+    figure=$(grep "^$label: .* fill beats" "$log" || echo "$label: no figure printed")
+    if grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
+      echo "fill_rate: $test seed $seed pass, $figure"
+    else
+      echo "fill_rate: $test seed $seed FAIL, $figure; $(grep -m 1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
+      status=1
+    fi
+  done
 done
 if [ $status -eq 0 ]; then echo "fill_rate: PASS"; else echo "fill_rate: FAIL"; fi
 exit $status

@@ -270,6 +270,22 @@ module canberra_fs_tb;
   bit          pair_pending = 1'b0;
   bit          promote_is_pair = 1'b0;
 
+  // Promotes drawn per miss. With hub_promote_delay above zero, hub_waiter_share
+  // percent of the misses are promoted, hub_pair_rate percent with their
+  // request and the rest 1 to hub_promote_delay cycles after it.
+  int          hub_waiter_share = 0;
+  int          hub_promote_delay = 0;
+  bit          late_promote_armed [IDS];
+  int          late_promote_id [$];
+  int          late_promote_due [$];
+  int          late_promote_request [$];
+  int          waiter_requests = 0;
+  int          waiter_paired = 0;
+  int          waiter_late = 0;
+  int          waiter_late_dropped = 0;
+  int          waiter_delay_low = 0;
+  int          waiter_delay_high = 0;
+
   // fill sink and command acceptor
   int fill_ready_percent = 100;
   int cmd_ready_percent = 100;
@@ -500,6 +516,40 @@ module canberra_fs_tb;
     return -1;
   endfunction
 
+  // one draw per miss: promoted with its request, promoted later, or neither
+  function automatic void push_waiter_request(int id);
+    int lot;
+    lot = below(random_core, 100);
+    push_request(id, lot < hub_pair_rate);
+    late_promote_armed[id] = lot >= hub_pair_rate && lot < hub_waiter_share;
+  endfunction
+
+  function automatic void schedule_late_promote(int id);
+    late_promote_id.push_back(id);
+    late_promote_due.push_back(core_cycle + 1 + below(random_core, hub_promote_delay));
+    late_promote_request.push_back(core_cycle);
+  endfunction
+
+  // a promote is sent only while its miss is still well before fill_last
+  function automatic void release_late_promotes();
+    int index;
+    int id;
+    index = 0;
+    while (index < late_promote_id.size()) begin
+      if (late_promote_due[index] <= core_cycle) begin
+        id = late_promote_id[index];
+        if (model.in_use[id] && last_request_cycle[id] == late_promote_request[index] && model.beats[id] < 64)
+          promote_queue.push_back(9'(id));
+        else
+          waiter_late_dropped++;
+        late_promote_id.delete(index);
+        late_promote_due.delete(index);
+        late_promote_request.delete(index);
+      end
+      else index++;
+    end
+  endfunction
+
   // core-side ports
   always begin
     @(negedge clk_core);
@@ -514,6 +564,7 @@ module canberra_fs_tb;
   task automatic core_sample();
     request_outcome_t outcome;
     int slot;
+    int delay;
     bit resetting;
     request_fire = 1'b0;
     promote_fire = 1'b0;
@@ -585,6 +636,18 @@ module canberra_fs_tb;
         channel_accepted[req_data[8:6]]++;
         last_request_cycle[req_data[8:0]] = core_cycle;
         if (reuse_last_cycle >= 0 && reuse_accept_cycle < 0 && int'(req_data[8:0]) == reuse_id) reuse_accept_cycle = core_cycle;
+        if (hub_promote_delay > 0) waiter_requests++;
+        if (hub_promote_delay > 0 && late_promote_armed[req_data[8:0]]) schedule_late_promote(int'(req_data[8:0]));
+      end
+      late_promote_armed[req_data[8:0]] = 1'b0;
+    end
+    if (promote_fire && hub_promote_delay > 0) begin
+      delay = core_cycle - last_request_cycle[promote_id];
+      if (promote_is_pair) waiter_paired++;
+      else begin
+        waiter_late++;
+        if (waiter_late == 1 || delay < waiter_delay_low) waiter_delay_low = delay;
+        if (delay > waiter_delay_high) waiter_delay_high = delay;
       end
     end
     if (promote_fire) begin
@@ -643,8 +706,10 @@ module canberra_fs_tb;
     // hub traffic
     if (hub_auto && request_queue.size() == 0 && model.outstanding < hub_limit && chance(random_core, hub_rate)) begin
       id = pick_free_id();
-      if (id >= 0) push_request(id, chance(random_core, hub_pair_rate), hub_reserved_bits ? 7'(draw(random_core)) : 7'd0);
+      if (id >= 0 && hub_promote_delay > 0) push_waiter_request(id);
+      else if (id >= 0) push_request(id, chance(random_core, hub_pair_rate), hub_reserved_bits ? 7'(draw(random_core)) : 7'd0);
     end
+    if (hub_auto && late_promote_id.size() > 0) release_late_promotes();
     if (hub_auto && promote_queue.size() == 0 && chance(random_core, hub_promote_rate)) begin
       id = pick_promote_id();
       if (id >= 0) promote_queue.push_back(9'(id));
@@ -1325,10 +1390,14 @@ module canberra_fs_tb;
   task automatic run_test();
     case (test_name)
       "workload":     test_workload();
-      "interleaved":  test_interleaved();
+      "interleaved": begin
+        test_interleaved();
+        waiter_window("waiters random order", 4);
+      end
       "promote": begin
         test_promote();
         waiter_priority_cases();
+        waiter_window("waiters in order", 0);
       end
       "reset_core": begin
         test_reset_core();
@@ -1348,7 +1417,9 @@ module canberra_fs_tb;
       "test_modes":   test_test_modes();
       "settings_in_reset": test_settings_in_reset();
       "waiter_priority": test_waiter_priority();
-      "random_order": test_random_order();
+      "random_order": window_alone("random order", 4, 0, 0);
+      "waiters_in_order": window_alone("waiters in order", 0, 30, 10);
+      "waiters_random_order": window_alone("waiters random order", 4, 30, 10);
       "late_fragment": test_late_fragment();
       "ready_at_reset": test_ready_at_reset();
       default:        bench_fail($sformatf("unknown test %s", test_name));
@@ -1436,7 +1507,7 @@ module canberra_fs_tb;
 
     // then the pages in a random offset order
     run_limit = core_cycle + 50000;
-    random_order_window();
+    fill_window("random order", 4, 0, 0);
   endtask
 
   task automatic test_interleaved();
@@ -1462,23 +1533,36 @@ module canberra_fs_tb;
     check_counters();
   endtask
 
-  // Sustained traffic, each page returned back to back with its offsets in a
-  // random order. Once the block is full every cycle of the window must carry
-  // a fill beat.
-  task automatic random_order_window();
+  // Sustained traffic, each page returned back to back with its offsets in
+  // order (0) or in a random permutation (4), and a share of the misses
+  // promoted. Once the block is full every cycle of the window must carry a
+  // fill beat.
+  task automatic fill_window(string label, int order, int waiter_share, int pair_share);
     int beats_before;
     int window_start;
     int cycles;
     int beats;
     real per_cycle;
     real gbps;
+    string figure;
     // A data-out is seen half a clk_core cycle before it transfers, so its
     // page starts 0 to 4 clk_fl cycles after the transfer.
     backend_mode = 2;
-    backend_order = 4;
+    backend_order = order;
     backend_latency = 0.6;
     backend_latency_spread = 4;
-    traffic(256, 0, 0);
+    fragment_percent = 100;
+    fill_ready_percent = 100;
+    cmd_ready_percent = 100;
+    traffic(256, 0, pair_share);
+    hub_waiter_share = waiter_share;
+    hub_promote_delay = waiter_share > 0 ? 600 : 0;
+    waiter_requests = 0;
+    waiter_paired = 0;
+    waiter_late = 0;
+    waiter_late_dropped = 0;
+    waiter_delay_low = 0;
+    waiter_delay_high = 0;
     wait_cycles(5000);
 
     beats_before = fill_beats_total;
@@ -1492,22 +1576,43 @@ module canberra_fs_tb;
     beats = fill_beats_total - beats_before;
     per_cycle = real'(beats) / real'(cycles);
     gbps = real'(beats) * 32.0 / (real'(cycles) * core_period);
-    $display("random order: %0d fill beats in %0d cycles, %0.5f beats per cycle, %0.3f GB/s at %0.3f ns, %0.3f GB/s at 900 MHz",
-             beats, cycles, per_cycle, gbps, core_period, per_cycle * 32.0 * 0.9);
-    $display("FIGURE random_order_fill_gbps %0.3f", gbps);
+    $display("%s: %0d fill beats in %0d cycles, %0.5f beats per cycle, %0.3f GB/s at %0.3f ns, %0.3f GB/s at 900 MHz",
+             label, beats, cycles, per_cycle, gbps, core_period, per_cycle * 32.0 * 0.9);
+    if (waiter_share > 0)
+      $display("%s: %0d misses, %0.1f%% promoted, %0.1f%% with their request and %0.1f%% %0d to %0d cycles after it, %0d promotes not sent as the fill had begun",
+               label, waiter_requests, 100.0 * real'(waiter_paired + waiter_late) / real'(waiter_requests),
+               100.0 * real'(waiter_paired) / real'(waiter_requests), 100.0 * real'(waiter_late) / real'(waiter_requests),
+               waiter_delay_low, waiter_delay_high, waiter_late_dropped);
+    figure = label;
+    for (int index = 0; index < figure.len(); index++) if (figure.getc(index) == " ") figure.putc(index, "_");
+    $display("FIGURE %s_fill_gbps %0.3f", figure, gbps);
     if (fill_idle_cycles > 0)
-      bench_fail($sformatf("%0d cycles without a fill beat in %0d, the first at cycle %0d, %0d after the window opens",
-                           fill_idle_cycles, cycles, fill_first_idle, fill_first_idle - window_start));
+      bench_fail($sformatf("%s: %0d cycles without a fill beat in %0d, the first at cycle %0d, %0d after the window opens",
+                           label, fill_idle_cycles, cycles, fill_first_idle, fill_first_idle - window_start));
     hub_auto = 1'b0;
+    hub_waiter_share = 0;
+    hub_promote_delay = 0;
+    late_promote_id.delete();
+    late_promote_due.delete();
+    late_promote_request.delete();
+    for (int id = 0; id < IDS; id++) late_promote_armed[id] = 1'b0;
+  endtask
+
+  // traffic with waiters at the default settings: 30% of the misses
+  // promoted, a third of them with their request
+  task automatic waiter_window(string label, int order);
+    program_timing(512, 64);
+    run_limit = core_cycle + 50000;
+    fill_window(label, order, 30, 10);
   endtask
 
   // The window at the default settings. The misses still outstanding at the
   // end would take some 30,000 cycles to drain, so only the counters that
   // cannot move are read.
-  task automatic test_random_order();
+  task automatic window_alone(string label, int order, int waiter_share, int pair_share);
     run_limit = 60000;
     start_up(0, 0);
-    random_order_window();
+    fill_window(label, order, waiter_share, pair_share);
     wait_until_accepted(2000);
     wait_cycles(40);
     check_counters_partial();
