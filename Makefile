@@ -68,8 +68,9 @@ endif
 check-scan:
 	scripts/check_scan.sh $(FLOW_RESULTS_DIR)/6_final.v
 
-# a fill beat in every cycle with pages in random offset order (bench run
-# random_order, which is not one of the sign-off bench's twelve runs)
+# a fill beat in every cycle with pages in random offset order, without and
+# with waiters (bench runs random_order and waiters_random_order, which are
+# not among the sign-off bench's twelve runs)
 check-fill-rate:
 	scripts/check_fill_rate.sh
 

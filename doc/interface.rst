@@ -267,8 +267,8 @@ free staging slot. It takes the lowest-numbered free slot, or the slot that
 already belongs to its id (see ``fl_rst_n``).
 
 A slot holds a page. Fragments are written into the slot by offset. A slot
-sends its arrived beats on the fill port once all 128 have arrived, or at
-once if its miss has a waiter. Slots with a waiter are served first. Beats
+sends its arrived beats on the fill port once all 128 have arrived, or as
+they arrive if its miss has a waiter. Slots with a waiter are served first. Beats
 of one slot may leave in any offset order. Every beat of a page is sent
 exactly once, with ``fill_id`` set to the miss id and ``fill_offset`` to its
 offset, and the 128th beat sent for the id carries ``fill_last``. The slot is
@@ -346,7 +346,7 @@ Requests meeting on one resource
    * - a request write and a command read on one queue memory in one cycle
      - the read proceeds, and the write waits in a two-entry buffer; ``req_ready`` falls while the buffer cannot take the requests still in flight
    * - two or more slots ready to send on the fill port
-     - slots with a waiter go first; between slots of the same kind the order is free, and beats of different slots may leave interleaved; each beat still leaves once, with its own ``fill_id`` and ``fill_offset``, and ``fill_last`` on the 128th beat of each id
+     - slots with a waiter go first: a slot without a waiter sends only in a cycle in which no beat of a waited-on slot can be read, because the beats lie in the bank pair that an arriving fragment is written to or arrived or were promoted one cycle earlier,, or while three or more waited-on slots have beats to send; between slots of the same kind the order is free, and beats of different slots may leave interleaved; each beat still leaves once, with its own ``fill_id`` and ``fill_offset``, and ``fill_last`` on the 128th beat of each id
    * - two dies wanting the last free slot
      - the data-out with the higher class in the command order takes it, then the round-robin order
    * - a fragment for a slot that is not filling

@@ -286,7 +286,8 @@ updated at the same edge. The macro is written at the following edge, before
 any drain read of that beat can reach it. A scatter write always proceeds.
 Every fragment in the input register, dropped or not, is reported to the
 restart hold (``fragment_seen``) and names the pair that the drain must
-avoid in that cycle.
+avoid in that cycle. The fragment on its way into the input register names
+that pair a cycle earlier, for the drain's spare slot.
 
 Staging banks
 ~~~~~~~~~~~~~
@@ -310,8 +311,9 @@ is:
 stage          work
 =============  ====================================================================================================================================
 search         per slot and bank pair, the lowest arrived and unsent beat and the next one after it, registered with the slot's ready flag
-order          a primary and a backup slot, registered: waited-on ready slots first, otherwise the current slot while it stays ready, then round-robin
-pick           a pair of the primary slot (else the backup) that the scatter leaves free, the slot's least-picked pairs first, if a credit is left
+order          a primary and a backup slot, registered: waited-on ready slots first, otherwise the current slot while it stays ready, then round-robin, the backup after the primary
+spare          a third slot, registered: the first that will have a candidate outside the pair that the scatter takes next, waited-on slots first
+pick           a pair of the primary slot, else the backup, else the spare, that the scatter leaves free, the slot's least-picked pairs first, if a credit is left
 access         the pair's access register, with the beat in the sent register
 read           the macro read
 read register  the register in the bank channel, after which the drain bus runs north to the fill skid
@@ -320,13 +322,23 @@ read register  the register in the bank channel, after which the drain bus runs 
 The sent register sets the sent bit one cycle after the pick. The search
 masks the beat in the sent register, and the candidate of a pair read in
 this cycle is replaced by the next one after it, so a beat is never picked
-twice and a pair can be read in consecutive cycles. The primary and the
-backup slot both follow the waiter order: while a waited-on slot has beats
-left in the search, no slot without a waiter is picked, even in a cycle in
-which the waited-on slot's beats lie only in the pair that the scatter
-takes. Each beat carries the
+twice and a pair can be read in consecutive cycles. Each beat carries the
 slot owner as ``fill_id`` and its offset. The 128th beat sent for the slot,
 counted across ``fl_rst_n``, carries ``fill_last``.
+
+The primary and the backup are registered from the ready flags, so they
+name a slot one cycle after its first beat enters the search or its waiter
+is set. The spare serves the cycles in which neither has a pair that the
+scatter leaves free, for example when both have just run out or have their
+beats only in the scatter's pair. It is worked out a cycle ahead from the
+search results and the pair of the fragment entering the scatter. A slot
+that is named in the current cycle may lose a pair to its pick and
+qualifies only with two such pairs, so the spare is always readable when it
+is used. All three prefer waited-on slots, and the pick tries the primary
+first. A slot without a waiter can therefore be picked while a waited-on
+slot has a beat to read only when the order registers do not name that
+slot yet, or when the waited-on slots that they name have no free pair
+(more than two waited-on slots with beats).
 
 Each slot counts the beats picked in each pair while it is busy. Among the
 usable pairs the pick takes those with the fewest picks, and among them the
@@ -334,10 +346,11 @@ next in turn after the last pair used, so a slot's unsent beats stay spread
 over the four pairs. Scatter and drain both move one beat per cycle, and
 with a page's offsets in random order the scatter can take one pair for
 several cycles. A slot whose last beats lay in that pair would then stop the
-drain before the next page is complete. For the same reason a slot without
-a waiter that finds the drain idle (no slot ready in the previous cycle)
-waits four cycles before its first pick, so that the drain runs that far
-behind the fill. A waited-on slot is not held.
+drain before the next page is complete. For the same reason a slot that
+finds the drain idle (no slot ready in the previous cycle) waits four cycles
+before its first pick, so that the drain runs that far behind the fill. A
+waited-on slot is held too, because one sent as its beats arrive leaves the
+drain no beats in hand.
 
 The beat that would carry ``fill_last`` is held until the current
 data-out's 128 fragments have arrived (``slot_received``), because after
@@ -615,8 +628,8 @@ run               what it covers
 ``workload``      a command burst over all 64 dies (at least 0.9 commands per cycle), then sustained traffic with pages returned back to back, at
                   least 0.95 fill beats per cycle, reported as the fill rate and used for the power activity, then 40,000 cycles with each page's
                   offsets in a random order and a fill beat in every cycle, after 5,000 cycles of warm-up
-``interleaved``   pages of all channels returned interleaved, reporting the interleaved fill rate
-``promote``       the promote latency, promotes at every point of a miss's life, waited-on entries first, a promote before its request, and no beat of a slot without a waiter ahead of a waited-on slot's beats but those picked before the promote matched
+``interleaved``   pages of all channels returned interleaved, reporting the interleaved fill rate, then the waiter traffic below with each page's offsets in a random order
+``promote``       the promote latency, promotes at every point of a miss's life, waited-on entries first, a promote before its request, and no beat of a slot without a waiter ahead of a waited-on slot's beats but those picked before the promote matched, then the waiter traffic below with offsets in order
 ``reset_core``    ``core_rst_n`` alone in mid-traffic, accesses waiting at the ports for its end, the restart hold, the programmed READ_TIME in use
 ``reset_fl``      ``fl_rst_n`` alone in mid-traffic with pages partly arrived and partly sent, the re-read pages and the restart hold
 ``reset_ahb``     ``hresetn`` alone in mid-traffic and in the wait states of a counter read, ``ahb_hreadyout`` high from the third hclk edge of the
@@ -628,6 +641,15 @@ run               what it covers
 ``random``        ``+seed=1``, two rounds of six phases on successive seeds, with random traffic, port rates, back-end order and ENABLE
 ``test_modes``    capture inputs moving in mission mode, one capture in each domain, and shift with no output moving between scan_clk edges
 ================  ===============================================================================================================================
+
+The waiter traffic runs at the register defaults with 256 misses
+outstanding and one request per cycle. Of the misses, 10% are promoted in
+the same cycle as their request and 20% 1 to 600 cycles after it. Pages
+return back to back, 0 to 4 cycles after their data-out. After 5,000 cycles
+of warm-up, each of 40,000 cycles must carry a fill beat. The runs
+``random_order`` and ``waiters_random_order`` (the latter this traffic with
+offsets in a random order) are outside the sign-off bench and are run by
+``make check-fill-rate`` on three seeds.
 
 The model counterexamples M1 to M3 and the abort case of the slot table are
 covered by ``reset_fl``, which will gain a directed case for each. A

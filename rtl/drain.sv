@@ -62,7 +62,6 @@ module drain
   logic             spare_valid;
 
   logic [3:0]       blocked;
-  logic             waited_left;
   logic [3:0]       primary_usable;
   logic [3:0]       backup_usable;
   logic [3:0]       spare_usable;
@@ -326,11 +325,13 @@ module drain
   assign pick_index = use_primary ? candidate_index[primary_slot][pick_pair] :
                       use_backup ? candidate_index[backup_slot][pick_pair] : candidate_index[spare_slot][pick_pair];
 
-  // Start hold. A page without a waiter that finds the drain idle waits
-  // four cycles before its first pick, so that the drain runs that far
-  // behind the fill. Scatter and drain both move one beat per cycle, so
-  // without the hold a page could end with its last beats in the pair that
-  // the scatter takes before the next page is complete, and lose a cycle.
+  // Start hold. A page that finds the drain idle waits four cycles before
+  // its first pick, so that the drain runs that far behind the fill.
+  // Scatter and drain both move one beat per cycle, so without the hold a
+  // page could end with its last beats in the pair that the scatter takes
+  // before the next page is complete, and lose a cycle. Waited-on pages are
+  // held too, since one sent as its beats arrive leaves the drain no beats
+  // in hand.
   always_ff @(posedge clk) begin
     if (reset | ~|slot_ready) begin
       hold_count <= 3'd4;
@@ -339,8 +340,7 @@ module drain
     end
   end
 
-  assign waited_left = |(slot_ready & slot_waiter);
-  assign start_hold = (hold_count != '0) & ~waited_left;
+  assign start_hold = hold_count != '0;
   assign issue = pick_found & (credit != '0) & ~start_hold;
 
   // bank read request
