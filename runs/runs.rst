@@ -396,3 +396,12 @@ has a record beside this table.
      -
      - 0
      -
+   * - r18
+     - ``make eco-round`` on a clean checkout of ``07f6705`` (the drain with waiters), empty build folder
+     - placement
+     - -111.4
+     - -8,615.1
+     - -15.5
+     -
+     -
+     - 105,595 synthesized

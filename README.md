@@ -24,11 +24,18 @@ fragment right after a page's 128th was written into the page, and
 `core_rst_n`. `f48da80` mended four of them and reduced the lost cycles,
 and `d820a4c` mends the fifth in the drain: each slot's least-picked bank
 pairs are read first, and a page without a waiter that finds the drain idle
-waits four cycles before its first pick. Each fault has a check that fails
-on the RTL before its mend: the bench runs `reset_core`, `promote`,
-`errors` and `workload`, and the own check `make check-fill-rate`. Release
-1.0 is commit `e6ff39f` with layout r11, and holds the RTL before these
-changes.
+waits four cycles before its first pick. With waiters in the traffic those
+mends still lost fill cycles: the waiter gate of `f48da80` stopped the fill
+port for a cycle whenever a waited-on slot got a beat, and pages with
+waiters in random offset order lost cycles that the start hold did not
+cover. `3291c98` and `07f6705` mend both in the drain: the gate is gone,
+the backup slot follows the new primary, a registered spare slot serves
+the cycles in which neither has a pair that the scatter leaves free, and
+the start hold covers waited-on pages too (`runs/r18_waiter_drain.rst`).
+Each fault has a check that fails on the RTL before its mend: the bench
+runs `reset_core`, `promote`, `errors`, `workload` and `interleaved`, and
+the own check `make check-fill-rate`. Release 1.0 is commit `e6ff39f` with
+layout r11, and holds the RTL before these changes.
 
 r16 is the layout of `f48da80`: `make signoff` on a clean checkout with an
 empty `build/`, at 8 threads, with no other run of the flow on the machine.
@@ -55,9 +62,7 @@ eco-round` on a clean checkout of `c1c6115` with an empty `build/`, at 8
 threads. It reached the routed database with no overflow at global route
 (setup +25.2 ps and hold +15.0 ps at the repair margins) and 0 markers at
 the detailed router's end (2 h 27 min 45 s at 41.6 GB), and was stopped
-before its ECO round. The RTL at this commit therefore has no signed-off
-layout yet: r16 is the signed-off layout, and its RTL differs only in the
-drain.
+before its ECO round. Its drain was changed again before that round.
 
 The runs before r16, from the first placement to r15, are kept in `runs/`
 with the run table `runs/runs.rst`.
@@ -151,8 +156,8 @@ The block is about 100,000 instances against the 50,000 estimated.
 
 The RTL was frozen at `d69e463` and changed since at `2abf1b4`, for
 review finding R23 (`ahb_hreadyout` high in reset, as AHB-Lite requires),
-and at `f48da80` and `d820a4c`, for the five faults above, each shown by a
-failing test.
+and at `f48da80`, `d820a4c`, `3291c98` and `07f6705`, for the faults
+above, each shown by a failing test.
 Any further RTL change needs a reason from a report, a review or a failing
 test.
 
