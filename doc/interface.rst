@@ -283,7 +283,9 @@ it.
 Throughput is one command and one fill beat per clk_core cycle when the
 back end returns each page's fragments back to back, in any offset order,
 and ``fill_ready`` and ``cmd_ready`` stay high. This is 28.8 GB/s at
-900 MHz.
+900 MHz. It holds with up to half of the misses promoted. With more, a page
+without a waiter can arrive while no finished page is left to send, and
+the fill port then waits for that page to complete.
 
 A promote to an IDLE die with an empty channel, no other command waiting and
 ``cmd_ready`` high reaches ``cmd_valid``, as the array read of that entry,

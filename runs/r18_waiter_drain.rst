@@ -119,6 +119,12 @@ r18 is ``make eco-round`` on a clean checkout of ``07f6705`` with an empty
    * - floorplan, placement
      - 2 min 50 s, 18 min 11 s
      - 2 min 23 s, 23 min 7 s
+   * - clock tree and repair
+     - 20 min 13 s, 3.2 GB; 5,985 hold buffers (550 s); setup +24.9 ps, hold +13.5 ps
+     - 29 min 36 s, 3.1 GB; 5,904 hold buffers (943 s); setup +17.7 ps, hold +12.4 ps
+   * - global route and repair
+     - 26 min 17 s, 4.7 GB; 52 slew, 10 setup and 390 hold buffers (541 s); setup +25.0 ps, hold +15.0 ps; no overflow
+     - 29 min 32 s, 4.7 GB; 45 slew, 14 setup and 413 hold buffers (598 s); setup +25.2 ps, hold +15.0 ps; no overflow
 
 The drain change adds 1,491 cells (1.4%) and 101 um2 over r17. On the
 placed database the floorplan check passed its 27 items (utilization 54.7%,
@@ -157,3 +163,32 @@ on each placed database):
 
 The spare register now starts the drain's worst paths, through the last
 input of the three-way slot choice, and the pick counters lost 44.5 ps.
+
+The same trials' hub, run on the RTL of ``07f6705`` with other shares of
+promoted misses (a third of them with their request, offsets in random
+order, seeds 1 to 12), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - misses promoted
+     - lost cycles per seed
+   * - 30%, 50%
+     - 0 on every seed
+   * - 70%
+     - 0, except 123 on seed 11
+   * - 90%
+     - 2, 3, 3, 0, 2, 0, 0, 0, 0, 0, 3, 0
+   * - 100%
+     - 2, 3, 3, 0, 2, 0, 4, 0, 2, 2, 3, 5
+
+At seed 11 with 70%, slot 6 received a page without a waiter for 128
+cycles while every other slot was waiting for its data-out and no finished
+page was left, so nothing could be sent until that page was complete. The
+drain sends such a page only once it is complete, as the plan has it. At
+90% and 100% every slot with data was a waited-on slot sent as its beats
+arrived, the drain held a single beat in hand, and the scatter took its
+pair. Neither case is mended here, and ``signoff/pending`` lists it. Two
+further trials (the lane that the scatter takes next preferred first, and
+waited-on slots held back until eight fragments were ahead of their sent
+beats) still lost 0 to 4 cycles a seed at 100%.

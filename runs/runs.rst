@@ -405,3 +405,21 @@ has a record beside this table.
      -
      -
      - 105,595 synthesized
+   * - r18
+     -
+     - clock tree (5,985 hold buffers)
+     - +24.9
+     -
+     - +13.5
+     -
+     -
+     -
+   * - r18
+     -
+     - global route (52 slew, 10 setup and 390 hold buffers)
+     - +25.0
+     -
+     - +15.0
+     - 0
+     -
+     -

@@ -64,6 +64,14 @@ threads. It reached the routed database with no overflow at global route
 the detailed router's end (2 h 27 min 45 s at 41.6 GB), and was stopped
 before its ECO round. Its drain was changed again before that round.
 
+r18 is the layout of `07f6705` (`runs/r18_waiter_drain.rst`): `make
+eco-round` on a clean checkout with an empty `build/`, at 8 threads. It
+reached global route with no overflow (setup +25.0 ps and hold +15.0 ps at
+the repair margins, 10 setup and 390 hold buffers) and its detailed
+routing was running when the work stopped. The RTL at this commit
+therefore has no signed-off layout yet: r16 is the signed-off layout, and
+its RTL differs only in the drain.
+
 The runs before r16, from the first placement to r15, are kept in `runs/`
 with the run table `runs/runs.rst`.
 
@@ -73,14 +81,16 @@ Each target against the figure of the run that the row names. Rows that
 name r11 are from the release run on `e6ff39f`, whose RTL predates
 `f48da80`; rows that name r16 are from its sign-off run (`--record`) or its
 own checks on `f48da80`. Function figures come from the bench on the RTL of
-`d820a4c`.
+`07f6705`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | r16 sign-off run, `f48da80` |
-| fill bandwidth, pages back to back | 28.8 GB/s | 28.803 GB/s | bench `test=workload` on the RTL of `d820a4c` |
-| fill bandwidth, pages back to back in random offset order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s at 1.111 ns (28.800 GB/s at 900 MHz), a beat in each of 40,000 cycles | bench `test=workload` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `d820a4c` |
-| fill bandwidth, pages interleaved | recorded | 23.762 GB/s | bench `test=interleaved` on the RTL of `d820a4c` |
+| fill bandwidth, pages back to back, no waiters | 28.8 GB/s | 28.803 GB/s | bench `test=workload` on the RTL of `07f6705` |
+| fill bandwidth, pages back to back in random offset order, no waiters | 28.8 GB/s, a beat in every cycle | 28.803 GB/s at 1.111 ns (28.800 GB/s at 900 MHz), a beat in each of 40,000 cycles | bench `test=workload` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `07f6705` |
+| fill bandwidth with 30% of misses promoted, pages back to back, offsets in order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles | bench `test=promote` on the RTL of `07f6705`; `waiters_in_order` on seeds 1 to 24 |
+| fill bandwidth with 30% of misses promoted, pages back to back in random offset order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles | bench `test=interleaved` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `07f6705`; `waiters_random_order` on seeds 1 to 24 |
+| fill bandwidth, pages interleaved | recorded | 23.762 GB/s | bench `test=interleaved` on the RTL of `07f6705` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote`, in CI |
 | die outline | 2:1, long edge north | 327.78 x 163.89 um | r16 sign-off run |
 | die area | at most 53,720 um2 | 53,719.9 um2 | r16 sign-off run |
@@ -103,8 +113,8 @@ own checks on `f48da80`. Function figures come from the bench on the RTL of
 | control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | synthesized netlist of the RTL of `d820a4c` (`make check-reset-x`) |
 | floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 53.8% (cells, taps and macros), SLVT 5.4% at placement, 16 chains spread 0.1% | r16's placed database, `make check-floorplan` |
 | cells | about 50,000 | 101,429 synthesized, 109,380 placed in the routed database | r16 sign-off run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20; the survivors are listed below | function checks on the RTL of `d820a4c` with this bench; CI runs it |
-| coverage, lines / branches | 90% | 99.19% / 98.82% | function checks on the RTL of `d820a4c` with this bench |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (2 more proved equivalent); the survivors are listed below | function checks on the RTL of `07f6705` with this bench; CI runs it |
+| coverage, lines / branches | 90% | 99.20% / 98.86% | function checks on the RTL of `07f6705` with this bench |
 
 ## Status
 
@@ -115,21 +125,32 @@ GDS; SIGNOFF PASS on r16 (RTL of `f48da80`) and with `--release` on r11 (the RTL
 hold in every mode and corner, slew, clock pin slew, port skew, static IR
 drop, drc, routing rules and lvs; the own clock-tree check at every corner;
 the view writer and view check; the timed pulse check; the scan, reset and
-floorplan checks; one fill beat in every cycle with pages in random offset
-order (`make check-fill-rate` and the bench run `workload`, RTL of
-`d820a4c`).
+floorplan checks; one fill beat in every cycle with pages in order and in
+random offset order, with and without waiters (`make check-fill-rate` and
+the bench runs `workload`, `promote` and `interleaved`, RTL of `07f6705`).
 
 Open:
 
-- The RTL of `d820a4c` has no finished layout. r17 reached the routed
-  database (0 markers) and was stopped before its ECO round; the ECO
-  round, the route check step, the GDS, the views, the sign-off run and
-  the own checks on its layout have not run. It stands in
+- The RTL of `07f6705` has no finished layout. r18 reached global route
+  with no overflow (setup +25.0 ps and hold +15.0 ps at the repair
+  margins) and detailed routing had started when the work stopped; the
+  ECO round, the route check step, the GDS, the views, the sign-off run
+  and the own checks on its layout have not run. It stands in
   `signoff/pending`. The integration notes keep the figures of release 1.0
   (r11) until that layout is signed off.
-- Mutants 10 and 29 (all) and 97 and 102 (control) survive the bench
-  (below). 10 cannot be told apart at the ports from the reset state that
-  the bench starts in; the four-state reset check fails on it.
+- Full fill rate holds with up to half of the misses promoted, not with
+  more. A sweep of the bench's waiter traffic (offsets in random order,
+  seeds 1 to 12, RTL of `07f6705`, a scratch testbench outside the tree)
+  lost no cycle at 30% and 50%, 123 cycles on one seed at 70% (a page
+  without a waiter arrived while no finished page was left to send), and 0
+  to 5 cycles a seed at 90% and 100%, where every slot that had data was
+  sent as its beats arrived and the scatter took the pair of the last
+  beats in hand. The drain sends beats of a page without a waiter only
+  once the page is complete, so a page-long gap is a limit of the plan,
+  not of this RTL. It stands in `signoff/pending` as `fill_rate`.
+- Mutants 7, 10 and 29 (all) and 102 (control) survive the bench (below).
+  10 cannot be told apart at the ports from the reset state that the bench
+  starts in; the four-state reset check fails on it.
 - The ECO round does not insert buffers on the routed database. Detailed
   routing holds about 41 GB (r16: 41.6 GB at its peak, 2 h 25 min at 8
   threads) against the machine's 48 GB, and routing one net again takes as
@@ -138,17 +159,19 @@ Open:
   swaps thresholds only; the fanout limit and the repair margins at global
   route carry slew and hold.
 
-Mutants that survive the bench (RTL of `d820a4c`, bench of this commit), as
-the mutants check names them. Mutant numbers follow the draw over the RTL,
-so they moved with `d820a4c`: 97 and 102 were 102 and 101 on the RTL of
-`f48da80`, where 23 also survived; 23 is caught now.
+Mutants that survive the bench (RTL of `07f6705`, bench of this commit), as
+the mutants check names them. Mutant numbers follow the draw over the RTL.
+97, a `node_found` bit of the drain order's primary search stuck at 1,
+survived on the RTL of `d820a4c`, where the waiter gate held back the
+wrong primary that it names. With the gate gone, that primary sends ahead
+of the waited-on slot and the run `promote` catches it.
 
 | mutant | what it changes | evidence |
 |---|---|---|
+| 7, `use_backup` stuck at 0 as the select between the backup's and the spare's pairs in the drain's `lane_usable` | when the primary has no free pair, the pick is made only if the spare has one, so a cycle in which the backup alone has a free pair is lost; the slot and pair chosen are unchanged | not killed. It changes no beat, only whether one leaves in such a cycle, and in the bench's traffic the spare names a readable slot in each of them. The scratch sweep above told it from the RTL only where the RTL itself loses cycles: at 90% and 100% of misses promoted, 8 of 24 seeds lost a different number of cycles, more with the mutant on 7 of them. No window that the RTL passes tells them apart yet |
 | 10, `ahb_reset` stuck at 0 as the reset of the clk_core side's snapshot receive state (`core_registers`) | that state (seen, capture, ready and acknowledge toggle) is never cleared. After `hresetn` the register side's toggle restarts at zero, and the clk_core side follows it to zero within four clk_core cycles, or takes one snapshot of its own when clk_core leaves a reset held across `hresetn` | not killed. A scratch testbench outside the tree drove the RTL and the mutant side by side through their ports over 43,771 sequences (odd and even numbers of counter reads, then `hresetn` alone, `core_rst_n` held across `hresetn` and released from 6 ns before to 10 ns after it in 0.1 ns steps at 10 clk_core phases, and either reset falling into a waiting read) with a counter read as early as the interface allows. Both gave the same OKAY and ERROR responses, every value was a snapshot of the counter taken during its read, and the worst wait was 8 hclk cycles on the mutant and 7 on the RTL, against the interface's 16. The mutant hangs every counter read only from a power-up state with the acknowledge toggle 1 and seen 0; the bench's simulator starts every flop at zero and cannot reach it. The four-state reset check reaches it: `make check-reset-x` makes three counter reads after reset, which complete on the RTL and never end on this change (`tests/cases/reset_x_snapshot_reset.patch`, `ahb_hreadyout` still low after 40 hclk cycles) |
 | 29, the fragment FIFO macro's read enable stuck high | nothing at the read path's outputs | full proof, `tests/cases/mutant_fifo_read_enable.sby` |
-| 97 (control), a first-level `node_found` bit stuck at 1 in the drain order's primary search (`find_first`) | the primary search falls to slot 3 when none of slots 0 to 3 is ready, so a slot without a waiter can be named primary while a waited-on slot is ready | not killed. The run `promote` lets no beat of a slot without a waiter leave ahead of the promoted slot beyond the five picked before the promote matched, and a second case in it makes the search wrap past such a slot. The primary named by the mutant is held back by the waiter rule, which applies to the primary and the backup slot alike, and the backup prefers waited-on slots, so the fill port shows the same beats in the same cycles as without the mutant in that case |
-| 102 (control), `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s on the RTL of `f48da80`, whose channel logic `d820a4c` leaves as it was; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
+| 102 (control), `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s on the RTL of `f48da80`, whose channel logic is unchanged at `07f6705`; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
 
 The block is about 100,000 instances against the 50,000 estimated.
 
