@@ -110,7 +110,7 @@ own checks on `f48da80`. Function figures come from the bench on the RTL of
 | scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed over 2,595 shifts | r16 netlist (`make check-scan`) |
 | capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.6% / 52.9% at SS and 50.3% / 50.3% at FF; 134 of the cone's 136 instances carry delays, the 2 memory macros none | r16 (`make check-pulses`, untimed and `--timed`) |
 | view check | pass | 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner | r16 views (`make check-views`) |
-| control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | synthesized netlist of the RTL of `d820a4c` (`make check-reset-x`) |
+| control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | synthesized netlist of the RTL of `07f6705` (`make check-reset-x`) |
 | floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 53.8% (cells, taps and macros), SLVT 5.4% at placement, 16 chains spread 0.1% | r16's placed database, `make check-floorplan` |
 | cells | about 50,000 | 101,429 synthesized, 109,380 placed in the routed database | r16 sign-off run |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (2 more proved equivalent); the survivors are listed below | function checks on the RTL of `07f6705` with this bench; CI runs it |
