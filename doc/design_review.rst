@@ -11,7 +11,10 @@ M1 to M3 are the counterexamples of the protocol models. R21 was found while
 fixing M1, and R22 by the four-state reset simulation. Each of these five
 was fixed in the RTL. R23 changed the reset behaviour of the register port
 after the RTL was frozen, and its chosen behaviour is stated in the
-Canberra-FS interface, Registers.
+Canberra-FS interface, Registers. R24 to R30 come from a review of the drain's order,
+spare slot and start hold and of the fill port's waiter order, made after
+those changed in the RTL, by a reviewer given only the requirements, the
+specification and the interface.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +155,38 @@ Canberra-FS interface, Registers.
      - serious
      - ``ahb_hreadyout`` is high in reset. The port takes an address phase while its logic is still in reset and handles it as in IDLE, so a transfer whose address phase comes at the second hclk edge after ``hresetn`` rises, the first that a manager can drive, gets its usual response with its data phase after the release. This is the one exception to the rule that no port accepts a transfer while the logic behind it is in reset.
      - reset_ahb
+   * - R24
+     - Slot 2 has a waiter, and its only unsent beats are offsets 9 and 21 in pair 1. Offset 5 arrives in pair 1 while 9 is picked. If the candidate were replaced by the next beat after it, 9 would be picked twice, and 21 as well, while 5 waited.
+     - serious
+     - The second search leaves out the candidate's row, so it also finds a lower beat that arrived meanwhile. The RTL already searched this way, and the specification's description was wrong. It now states the search.
+     - random_order and waiters_random_order (the reference model checks each beat once)
+   * - R25
+     - A kept slot after ``fl_rst_n`` has two beats left and is picked as backup. Its last beat is then held for ``fill_last``, yet it qualifies as spare, because it had two free pairs, and the spare is said to be always readable.
+     - moderate
+     - The pick checks the spare's candidates like those of the other two, so no beat leaves early, but the cycle is lost if both named slots are blocked. This is left as it is, and the specification states the exception.
+     - reset_fl (no early ``fill_last``)
+   * - R26
+     - The start hold was described per slot. A waited-on slot held after an idle drain would let a slot without a waiter that became ready a cycle later send first.
+     - moderate
+     - The RTL holds every pick for four cycles after a cycle with no slot ready, and the specification now says so.
+     - promote (waited-on slots first)
+   * - R27
+     - The interface's waiter order rule allowed one cycle after a promote or an arrival, did not name the beats already in the fill skid, nor the beat held for ``fill_last``, and spoke of arrival, which the ports do not show.
+     - moderate
+     - The row now allows the beats in the output register and the skid and the picks of the three cycles after a promote transfers or a fragment is written, and names the ``fill_last`` hold. The arrival of a fragment stays internal, so the bench checks the rule with complete pages (at most five beats ahead).
+     - promote
+   * - R28
+     - A page returned with its offsets grouped by bank pair keeps the scatter on one pair for 32 cycles, so the four-cycle hold does not keep beats in hand in every offset order.
+     - moderate
+     - None in this RTL. Without waiters the fill port kept a beat in every cycle with grouped offsets. With 30% of misses promoted it lost 6 to 12 cycles in 40,000, because a waited-on slot's beats all lay in the pair being written. The interface states full rate in order and in random offset order only.
+     - not covered, listed as pending (``fill_rate``)
+   * - R29
+     - The interface lets a request reuse an id in the cycle after ``fill_last``, and lets a promote up to 4 cycles after ``fill_last`` go either way, while a request and a promote for one id in one cycle must match. A paired request and promote in the cycle after ``fill_last`` falls under both rows.
+     - moderate
+     - Not checked against the RTL in this review. It stays open.
+     - none yet
+   * - R30
+     - If every beat passed through a skid entry, a pick would reach the output register in five cycles and four credits would give four beats in five cycles.
+     - minor
+     - A beat loads the output register straight from the drain bus when the skid is empty, and the specification now says so.
+     - workload (28.803 GB/s)

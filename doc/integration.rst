@@ -411,14 +411,15 @@ so the hub need not suppress it. The fill port delivers a page in any offset
 order, and every beat of a page once.
 
 Fill throughput is 28.8 GB/s, one beat per clk_core cycle, when the back end
-returns each page's fragments back to back, in any offset order, with up to
-half of the misses promoted. The bench runs ``workload``, ``promote`` and
+returns each page's fragments back to back, in order or in a random offset
+order, with up to half of the misses promoted. The bench runs ``workload``, ``promote`` and
 ``interleaved`` measured 28.803 GB/s with each page's offsets in order and
 with them in a random order, without waiters and with 30% of the misses
 promoted, a fill beat in each of 40,000 cycles (RTL of ``07f6705``). With
 more of the misses promoted, a page without a waiter can arrive while no
 finished page is left to send, and the fill port then waits for that page
-to complete. With all eight channels returning their pages interleaved,
+to complete. A back end that returns a page's offsets grouped by bank pair
+(``offset[1:0]``) loses cycles when misses have waiters. With all eight channels returning their pages interleaved,
 the rate is bounded by 0.89 beats per cycle (25.6 GB/s), and the bench
 measured 23.014 GB/s (r06).
 

@@ -281,11 +281,14 @@ effect. A promote may arrive in the same cycle as its request, never before
 it.
 
 Throughput is one command and one fill beat per clk_core cycle when the
-back end returns each page's fragments back to back, in any offset order,
-and ``fill_ready`` and ``cmd_ready`` stay high. This is 28.8 GB/s at
-900 MHz. It holds with up to half of the misses promoted. With more, a page
-without a waiter can arrive while no finished page is left to send, and
-the fill port then waits for that page to complete.
+back end returns each page's fragments back to back, in order or in a
+random offset order, and ``fill_ready`` and ``cmd_ready`` stay high. This
+is 28.8 GB/s at 900 MHz. It holds with up to half of the misses promoted.
+With more, a page without a waiter can arrive while no finished page is
+left to send, and the fill port then waits for that page to complete.
+Without waiters it also holds with each page's offsets grouped by bank pair
+(``offset[1:0]``), but with waiters such pages lose cycles, because a
+waited-on slot's beats can all lie in the pair being written.
 
 A promote to an IDLE die with an empty channel, no other command waiting and
 ``cmd_ready`` high reaches ``cmd_valid``, as the array read of that entry,
@@ -348,7 +351,7 @@ Requests meeting on one resource
    * - a request write and a command read on one queue memory in one cycle
      - the read proceeds, and the write waits in a two-entry buffer; ``req_ready`` falls while the buffer cannot take the requests still in flight
    * - two or more slots ready to send on the fill port
-     - slots with a waiter go first: a slot without a waiter sends only in a cycle in which no beat of a waited-on slot can be read, because the beats lie in the bank pair that an arriving fragment is written to or arrived or were promoted one cycle earlier,, or while three or more waited-on slots have beats to send; between slots of the same kind the order is free, and beats of different slots may leave interleaved; each beat still leaves once, with its own ``fill_id`` and ``fill_offset``, and ``fill_last`` on the 128th beat of each id
+     - slots with a waiter go first. Beats of slots without a waiter that were picked before the drain sees a waiter or a waited-on beat still leave first: those in the output register and the fill skid, and those picked in the three cycles after the promote transfers or the fragment is written. After that, a beat of a slot without a waiter leaves ahead of a waited-on slot's beats only while those beats lie in the bank pair that fragments are being written to, while three or more waited-on slots have beats, or while a kept slot's beat that would carry ``fill_last`` waits for the re-read after ``fl_rst_n``; between slots of the same kind the order is free, and beats of different slots may leave interleaved; each beat still leaves once, with its own ``fill_id`` and ``fill_offset``, and ``fill_last`` on the 128th beat of each id
    * - two dies wanting the last free slot
      - the data-out with the higher class in the command order takes it, then the round-robin order
    * - a fragment for a slot that is not filling

@@ -310,7 +310,7 @@ is:
 =============  ====================================================================================================================================
 stage          work
 =============  ====================================================================================================================================
-search         per slot and bank pair, the lowest arrived and unsent beat and the next one after it, registered with the slot's ready flag
+search         per slot and bank pair, the lowest arrived and unsent beat, and the lowest outside the candidate's row, registered with the slot's ready flag
 order          a primary and a backup slot, registered: waited-on ready slots first, otherwise the current slot while it stays ready, then round-robin, the backup after the primary
 spare          a third slot, registered: the first that will have a candidate outside the pair that the scatter takes next, waited-on slots first
 pick           a pair of the primary slot, else the backup, else the spare, that the scatter leaves free, the slot's least-picked pairs first, if a credit is left
@@ -320,9 +320,11 @@ read register  the register in the bank channel, after which the drain bus runs 
 =============  ====================================================================================================================================
 
 The sent register sets the sent bit one cycle after the pick. The search
-masks the beat in the sent register, and the candidate of a pair read in
-this cycle is replaced by the next one after it, so a beat is never picked
-twice and a pair can be read in consecutive cycles. Each beat carries the
+masks the beat in the sent register. The candidate of a pair read in this
+cycle is replaced by the result of a second search that leaves out the
+candidate's row, which also finds a lower beat that arrived meanwhile. A
+beat is therefore never picked twice, and a pair can be read in consecutive
+cycles. Each beat carries the
 slot owner as ``fill_id`` and its offset. The 128th beat sent for the slot,
 counted across ``fl_rst_n``, carries ``fill_last``.
 
@@ -333,8 +335,11 @@ scatter leaves free, for example when both have just run out or have their
 beats only in the scatter's pair. It is worked out a cycle ahead from the
 search results and the pair of the fragment entering the scatter. A slot
 that is named in the current cycle may lose a pair to its pick and
-qualifies only with two such pairs, so the spare is always readable when it
-is used. All three prefer waited-on slots, and the pick tries the primary
+qualifies only with two such pairs, so the spare is readable when it is
+used. The exception is a slot whose pick in the current cycle leaves only
+the beat held for ``fill_last`` (below), and the pick then finds no pair in
+the spare either, since it checks the spare's candidates like those of the
+other two. All three prefer waited-on slots, and the pick tries the primary
 first. A slot without a waiter can therefore be picked while a waited-on
 slot has a beat to read only when the order registers do not name that
 slot yet, or when the waited-on slots that they name have no free pair
@@ -346,11 +351,14 @@ next in turn after the last pair used, so a slot's unsent beats stay spread
 over the four pairs. Scatter and drain both move one beat per cycle, and
 with a page's offsets in random order the scatter can take one pair for
 several cycles. A slot whose last beats lay in that pair would then stop the
-drain before the next page is complete. For the same reason a slot that
-finds the drain idle (no slot ready in the previous cycle) waits four cycles
-before its first pick, so that the drain runs that far behind the fill. A
-waited-on slot is held too, because one sent as its beats arrive leaves the
-drain no beats in hand.
+drain before the next page is complete. For the same reason, when no slot
+was ready in the previous cycle, no pick is made for four cycles, so that
+the drain runs that far behind the fill. The hold applies to every slot,
+waited-on slots included, because one sent as its beats arrive leaves the
+drain no beats in hand. With a page's offsets grouped by bank pair and
+waited-on pages in the traffic the hold does not suffice, because the
+scatter then takes one pair for 32 cycles and a waited-on slot's beats can
+all lie in it.
 
 The beat that would carry ``fill_last`` is held until the current
 data-out's 128 fragments have arrived (``slot_received``), because after
@@ -362,7 +370,8 @@ slot meanwhile. In normal operation the 128th beat sent is also the last to
 arrive, and the hold costs nothing.
 
 The fill skid has four entries behind the fill output register at the pins.
-The drain holds four credits. One is taken at each pick and returned when a
+A beat from the drain bus loads the output register directly when the skid
+is empty and the register is free. The drain holds four credits. One is taken at each pick and returned when a
 beat moves into the output register, so every beat picked has a place, low
 ``fill_ready`` loses nothing, and the four cycles from pick to output are
 covered for one beat per cycle. ``fill_last`` is loaded only with a beat, so

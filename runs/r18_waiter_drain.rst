@@ -188,7 +188,11 @@ page was left, so nothing could be sent until that page was complete. The
 drain sends such a page only once it is complete, as the plan has it. At
 90% and 100% every slot with data was a waited-on slot sent as its beats
 arrived, the drain held a single beat in hand, and the scatter took its
-pair. Neither case is mended here, and ``signoff/pending`` lists it. Two
+pair. With each page's offsets grouped by bank pair (all of pair 0, then pair 1,
+and so on), the same hub lost no cycle without waiters and 6, 9, 12 and 8
+cycles with 30% promoted (seeds 1 to 4): a waited-on slot sent as its beats
+arrive has them all in the pair that the scatter takes for 32 cycles.
+None of these cases is mended here, and ``signoff/pending`` lists them. Two
 further trials (the lane that the scatter takes next preferred first, and
 waited-on slots held back until eight fragments were ahead of their sent
 beats) still lost 0 to 4 cycles a seed at 100%.

@@ -147,7 +147,14 @@ Open:
   sent as its beats arrived and the scatter took the pair of the last
   beats in hand. The drain sends beats of a page without a waiter only
   once the page is complete, so a page-long gap is a limit of the plan,
-  not of this RTL. It stands in `signoff/pending` as `fill_rate`.
+  not of this RTL. With each page's offsets grouped by bank pair, the
+  same sweep lost no cycle without waiters and 6 to 12 cycles a seed with
+  30% promoted (seeds 1 to 4), since a waited-on slot's beats can all lie
+  in the pair that the scatter writes for 32 cycles. It stands in
+  `signoff/pending` as `fill_rate`.
+- Review finding R29 (a request and a paired promote for an id in the
+  cycle after its `fill_last`, which two rows of the interface treat
+  differently) has not been checked against the RTL.
 - Mutants 7, 10 and 29 (all) and 102 (control) survive the bench (below).
   10 cannot be told apart at the ports from the reset state that the bench
   starts in; the four-state reset check fails on it.
