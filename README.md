@@ -126,7 +126,7 @@ hold in every mode and corner, slew, clock pin slew, port skew, static IR
 drop, drc, routing rules and lvs; the own clock-tree check at every corner;
 the view writer and view check; the timed pulse check; the scan, reset and
 floorplan checks; one fill beat in every cycle with pages in order and in
-random offset order, with and without waiters (`make check-fill-rate` and
+random offset order, without waiters and with 30% of the misses promoted (`make check-fill-rate` and
 the bench runs `workload`, `promote` and `interleaved`, RTL of `07f6705`).
 
 Open:
