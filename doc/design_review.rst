@@ -183,8 +183,8 @@ specification and the interface.
    * - R29
      - The interface lets a request reuse an id in the cycle after ``fill_last``, and lets a promote up to 4 cycles after ``fill_last`` go either way, while a request and a promote for one id in one cycle must match. A paired request and promote in the cycle after ``fill_last`` falls under both rows.
      - moderate
-     - Not checked against the RTL in this review. It stays open.
-     - none yet
+     - The paired rule holds: a request for the id in the cycle after ``fill_last`` is accepted, and a promote in the same cycle matches the new entry. The row for promotes close to ``fill_last`` now says so.
+     - same_die (a request with its promote in the cycle after ``fill_last``)
    * - R30
      - If every beat passed through a skid entry, a pick would reach the output register in five cycles and four credits would give four beats in five cycles.
      - minor

@@ -345,7 +345,7 @@ Requests meeting on one resource
    * - a promote after the page has fully arrived but before ``fill_last``
      - matches the slot owner, sets the slot's waiter, and the slot is sent ahead of slots without a waiter
    * - a promote close to the fill beat with ``fill_last``
-     - the order is free: a promote that reaches the block before that beat transfers is matched, one that arrives later is counted as ERROR_PROMOTE; a promote up to 4 cycles after ``fill_last`` may go either way
+     - the order is free: a promote that reaches the block before that beat transfers is matched, one that arrives later is counted as ERROR_PROMOTE; a promote up to 4 cycles after ``fill_last`` may go either way, unless it comes in one cycle with a new request for the id, which it then matches
    * - scatter write and drain read on one bank pair in one cycle
      - the scatter write proceeds and the drain reads a beat from another pair or waits; no beat is lost or repeated
    * - a request write and a command read on one queue memory in one cycle

@@ -646,7 +646,7 @@ run               what it covers
 ``backpressure``  low ``fill_ready``, ``cmd_ready`` and fragment rates, scatter and drain meeting on one bank pair
 ``errors``        every error case and its counter, reserved request bits ignored, and a fragment 0 to 24 clk_fl cycles after a page's 128th dropped and counted
 ``registers``     reset values, unmapped addresses, READ_TIME of 1, counter reads while the counters move, writes to counter addresses
-``same_die``      back-to-back misses at one die with ids reused at once, request bursts into one queue SRAM, the age guard and order at its edge
+``same_die``      back-to-back misses at one die with ids reused at once, an id requested again with its promote in the cycle after its ``fill_last``, request bursts into one queue SRAM, the age guard and order at its edge
 ``random``        ``+seed=1``, two rounds of six phases on successive seeds, with random traffic, port rates, back-end order and ENABLE
 ``test_modes``    capture inputs moving in mission mode, one capture in each domain, and shift with no output moving between scan_clk edges
 ================  ===============================================================================================================================

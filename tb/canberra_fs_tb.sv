@@ -311,6 +311,7 @@ module canberra_fs_tb;
 
   // an id that the hub requests again in the cycle after its fill_last
   int         reuse_id = -1;
+  bit         reuse_paired = 1'b0;
   int         reuse_last_cycle = -1;
   int         reuse_accept_cycle = -1;
   bit         reuse_reread = 1'b0;
@@ -681,7 +682,7 @@ module canberra_fs_tb;
       end
       model.on_fill(core_cycle, fill_id, fill_offset, fill_data, fill_last);
       if (fill_last) hub_busy[fill_id] = 1'b0;
-      if (fill_last && reuse_last_cycle == core_cycle) push_request(reuse_id);
+      if (fill_last && reuse_last_cycle == core_cycle) push_request(reuse_id, reuse_paired);
     end
     for (int index = 0; index < COUNTERS; index++) count_history[index][core_cycle % 64] = model.low[index];
     if (model.error != "") bench_fail(model.error);
@@ -2195,8 +2196,9 @@ module canberra_fs_tb;
   endtask
 
   // the hub requests an id again in the cycle after its fill_last
-  function automatic void arm_reuse(int id);
+  function automatic void arm_reuse(int id, bit paired = 1'b0);
     reuse_id = id;
+    reuse_paired = paired;
     reuse_last_cycle = -1;
     reuse_accept_cycle = -1;
   endfunction
@@ -2737,6 +2739,18 @@ module canberra_fs_tb;
     hub_auto = 1'b1;
     while (fill_beats_total < 6 * BEATS) wait_cycles(10);
     hub_auto = 1'b0;
+    wait_idle(3000);
+
+    // the request comes with its promote in the cycle after fill_last, and
+    // the promote matches the new entry, whose fill then starts early
+    for (int round = 0; round < 2; round++) begin
+      a = make_id(3, 4, round);
+      arm_reuse(a, 1'b1);
+      push_request(a);
+      expect_reuse(4000);
+      wait_filled(a, 4000);
+      expect_early_fill(a);
+    end
     wait_idle(3000);
 
     // request bursts into one queue memory under command load

@@ -113,8 +113,8 @@ own checks on `f48da80`. Function figures come from the bench on the RTL of
 | control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | synthesized netlist of the RTL of `07f6705` (`make check-reset-x`) |
 | floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 53.8% (cells, taps and macros), SLVT 5.4% at placement, 16 chains spread 0.1% | r16's placed database, `make check-floorplan` |
 | cells | about 50,000 | 101,429 synthesized, 109,380 placed in the routed database | r16 sign-off run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (2 more proved equivalent); the survivors are listed below | function checks on the RTL of `07f6705` with this bench; CI runs it |
-| coverage, lines / branches | 90% | 99.20% / 98.86% | function checks on the RTL of `07f6705` with this bench |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (2 more proved equivalent); the survivors are listed below | function checks on the RTL and bench of `07f6705`; CI runs them on this commit |
+| coverage, lines / branches | 90% | 99.20% / 98.86% | function checks on the RTL and bench of `07f6705` |
 
 ## Status
 
@@ -152,9 +152,6 @@ Open:
   30% promoted (seeds 1 to 4), since a waited-on slot's beats can all lie
   in the pair that the scatter writes for 32 cycles. It stands in
   `signoff/pending` as `fill_rate`.
-- Review finding R29 (a request and a paired promote for an id in the
-  cycle after its `fill_last`, which two rows of the interface treat
-  differently) has not been checked against the RTL.
 - Mutants 7, 10 and 29 (all) and 102 (control) survive the bench (below).
   10 cannot be told apart at the ports from the reset state that the bench
   starts in; the four-state reset check fails on it.
@@ -166,7 +163,7 @@ Open:
   swaps thresholds only; the fanout limit and the repair margins at global
   route carry slew and hold.
 
-Mutants that survive the bench (RTL of `07f6705`, bench of this commit), as
+Mutants that survive the bench (RTL and bench of `07f6705`), as
 the mutants check names them. Mutant numbers follow the draw over the RTL.
 97, a `node_found` bit of the drain order's primary search stuck at 1,
 survived on the RTL of `d820a4c`, where the waiter gate held back the
