@@ -125,6 +125,9 @@ r18 is ``make eco-round`` on a clean checkout of ``07f6705`` with an empty
    * - global route and repair
      - 26 min 17 s, 4.7 GB; 52 slew, 10 setup and 390 hold buffers (541 s); setup +25.0 ps, hold +15.0 ps; no overflow
      - 29 min 32 s, 4.7 GB; 45 slew, 14 setup and 413 hold buffers (598 s); setup +25.2 ps, hold +15.0 ps; no overflow
+   * - detailed route
+     - 2 h 21 min 28 s, 41.2 GB; markers by pass 33,403, 4,662, 3,074, 96, 2, 2, 0; no antenna violation
+     - 2 h 27 min 45 s, 41.6 GB; 31,412, 4,354, 3,027, 78, 4, 4, 0
 
 The drain change adds 1,491 cells (1.4%) and 101 um2 over r17. On the
 placed database the floorplan check passed its 27 items (utilization 54.7%,
@@ -196,3 +199,8 @@ None of these cases is mended here, and ``signoff/pending`` lists them. Two
 further trials (the lane that the scatter takes next preferred first, and
 waited-on slots held back until eight fragments were ahead of their sent
 beats) still lost 0 to 4 cycles a seed at 100%.
+
+r18 wrote its routed database with 0 markers and was stopped before its ECO
+round. Not run on r18: the ECO round, the route check step, the finish
+steps and the GDS, the views, the sign-off run and the own checks on the
+routed layout. They are the next steps, from r18's routed database.

@@ -423,3 +423,12 @@ has a record beside this table.
      - 0
      -
      -
+   * - r18
+     -
+     - detailed route, 2 h 21 min 28 s and 41.2 GB; 33,403 markers after the first pass
+     -
+     -
+     -
+     -
+     - 0
+     -

@@ -66,9 +66,10 @@ before its ECO round. Its drain was changed again before that round.
 
 r18 is the layout of `07f6705` (`runs/r18_waiter_drain.rst`): `make
 eco-round` on a clean checkout with an empty `build/`, at 8 threads. It
-reached global route with no overflow (setup +25.0 ps and hold +15.0 ps at
-the repair margins, 10 setup and 390 hold buffers) and its detailed
-routing was running when the work stopped. The RTL at this commit
+reached the routed database with no overflow at global route (setup
++25.0 ps and hold +15.0 ps at the repair margins) and 0 markers at the
+detailed router's end (2 h 21 min 28 s at 41.2 GB), and was stopped before
+its ECO round. The RTL at this commit
 therefore has no signed-off layout yet: r16 is the signed-off layout, and
 its RTL differs only in the drain.
 
@@ -131,10 +132,9 @@ the bench runs `workload`, `promote` and `interleaved`, RTL of `07f6705`).
 
 Open:
 
-- The RTL of `07f6705` has no finished layout. r18 reached global route
-  with no overflow (setup +25.0 ps and hold +15.0 ps at the repair
-  margins) and detailed routing had started when the work stopped; the
-  ECO round, the route check step, the GDS, the views, the sign-off run
+- The RTL of `07f6705` has no finished layout. r18 reached the routed
+  database (0 markers) and was stopped before its ECO round; the ECO
+  round, the route check step, the GDS, the views, the sign-off run
   and the own checks on its layout have not run. It stands in
   `signoff/pending`. The integration notes keep the figures of release 1.0
   (r11) until that layout is signed off.
