@@ -7,12 +7,15 @@ ports is given in the Canberra-FS interface, and its structure in the
 Canberra-FS specification. These notes give what the chip must provide
 around the block and what it receives.
 
-The block is released as 1.0 at commit ``e6ff39f``. Every measured figure
-below names the run that produced it in parentheses. The current figures
-come from r11, the flow of ``e6ff39f`` (RTL of ``2abf1b4``) from the clock
-tree step to the GDS, started on r10's placed database, whose inputs are the
-same. ``signoff run --release`` on r11 ended SIGNOFF PASS, 29 checks passed, and every own check of
-the project passed on it (r11). Figures marked r05, r06, r09 or r10 come
+The block was released as 1.0 at commit ``e6ff39f``, with layout r11, on
+which ``signoff run --release`` ended SIGNOFF PASS, 29 checks passed. The
+RTL has changed since, for faults seen at the ports, and the current layout
+is r18: the flow of the RTL of ``07f6705`` from synthesis to the GDS, on a
+clean checkout. Its sign-off run (``signoff run --record``) ended SIGNOFF
+PASS, 28 checks passed, and every own check of the project passed on it
+(r18). No release run was made on r18, because one item stays open (see
+Departures and open items). Every measured figure below names the run that
+produced it in parentheses. Figures marked r05, r06, r09, r10 or r11 come
 from those earlier runs.
 
 Views
@@ -20,9 +23,9 @@ Views
 
 ``make views`` writes every view under ``build/views`` from the routed
 database after its ECO round, one OpenROAD session for each corner and for
-each mode. ``make check-views`` reads them back. The views of r11 were
-written from r11's database after its ECO round in 15 min 48 s, and the view
-check passed 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner (r11).
+each mode. ``make check-views`` reads them back. The views of r18 were
+written from r18's database after its ECO round, and the view check passed
+18 of 18 items, Liberty within 0.000 ps of flat timing at each corner (r18).
 
 ========  ===========================================================  ==========================================================================
 view      files                                                        contents
@@ -47,10 +50,10 @@ Outline and pins
 ============================  ================================  =====
 quantity                      value                             run
 ============================  ================================  =====
-die                           327.78 x 163.89 um, 53,719.9 um2  r11
-core                          323.46 x 159.57 um, 51,614.5 um2  r11
-utilization of the core       54.18% after routing              r11
-cells in the routed netlist   103,318                           r11
+die                           327.78 x 163.89 um, 53,719.9 um2  r18
+core                          323.46 x 159.57 um, 51,614.5 um2  r18
+utilization of the core       56.1% after routing               r18
+cells in the routed netlist   112,948                           r18
 signal layers                 M1 to M7
 supply layers                 M8 and M9
 ============================  ================================  =====
@@ -143,57 +146,60 @@ derates (``scripts/check_clock_tree.tcl``).
      - run
    * - clk_core
      - SS
-     - 351.0 ps (321.5 to 380.3 ps)
-     - 58.8 ps
-     - r11
+     - 349.0 ps (327.7 to 380.7 ps)
+     - 52.9 ps
+     - r18
    * - clk_core
      - TT
-     - 266.2 ps (243.4 to 293.5 ps)
-     - 50.1 ps
-     - r11
+     - 266.3 ps (250.2 to 295.6 ps)
+     - 45.3 ps
+     - r18
    * - clk_core
      - FF
-     - 220.4 ps (201.5 to 246.8 ps)
-     - 45.4 ps
-     - r11
+     - 221.5 ps (208.3 to 249.9 ps)
+     - 41.6 ps
+     - r18
    * - clk_fl
      - SS
-     - 356.3 ps (324.1 to 372.5 ps)
-     - 48.5 ps
-     - r11
+     - 346.2 ps (316.4 to 361.8 ps)
+     - 45.5 ps
+     - r18
    * - clk_fl
      - TT
-     - 267.7 ps (243.6 to 281.1 ps)
-     - 37.5 ps
-     - r11
+     - 260.0 ps (237.8 to 271.5 ps)
+     - 33.7 ps
+     - r18
    * - clk_fl
      - FF
-     - 220.2 ps (200.7 to 232.0 ps)
-     - 31.4 ps
-     - r11
+     - 213.7 ps (195.6 to 224.1 ps)
+     - 28.5 ps
+     - r18
    * - hclk
      - every corner
-     - not measured by this check; port registers' mean 196.2 ps at SS in func (r11)
+     - not measured by this check; port registers' mean 185.7 ps at SS in func (r18)
      - not measured
-     - r11
+     - r18
    * - scan_clk
      - every corner
-     - not measured by this check; port registers' mean 374.7 ps at SS in shift (r11)
+     - not measured by this check; port registers' mean 372.4 ps at SS in shift (r18)
      - not measured
-     - r11
+     - r18
 
-clk_fl's mean at SS stands 6.3 ps over the 350 ps target on the routed
-parasitics, and clk_core's 1.0 ps over it (r11). The earliest sink of both
-clocks is a single flop on an upper level of the tree
-(``u_fragment_fifo.u_tags.entries[8][0]`` for clk_fl,
-``u_fragment_fifo.u_read_side.fetch_tag[0]`` for clk_core); the latest are
-an SRAM write clock (``u_fragment_fifo.g_lane[3]``, 372.5 ps at SS) and
-``u_staging.u_fill.entries[2][212]`` (380.3 ps at SS) (r11).
+Both means at SS lie under the 350 ps target on the routed parasitics,
+clk_core's by 1.0 ps and clk_fl's by 3.8 ps (r18). The earliest sinks are
+``u_staging.u_fill.entries[1][3]`` for clk_core (327.7 ps at SS) and
+``u_fragment_fifo.u_write_side.ready`` for clk_fl (316.4 ps at SS); the
+latest are ``g_channel[1].u_scheduler.u_select.urgent_before[18]``
+(380.7 ps at SS) and an SRAM write clock (``u_fragment_fifo.g_lane[2]``,
+361.8 ps at SS) (r18).
 
 The registers on port paths must lie within 5% of the period or 30 ps of
 their clock's mean arrival at every corner. The sign-off run's clocks check
-reads, at SS in func, 28.8 ps for clk_core (``u_staging.u_fill.entries[2][212]``, limit 55.55 ps), 9.9 ps for clk_fl (``u_fragment_fifo.u_write_side.write_data[219]``, limit 50 ps) and 3.8 ps for hclk (limit 125 ps), with no port register over at any corner (r11). No clock pin sees an edge slower
-than 26.5 ps at TT, against 60 ps (r11).
+reads, at SS in func, 20.4 ps for clk_core (``u_staging.u_fill.entries[1][3]``,
+limit 55.55 ps), 28.7 ps for clk_fl (``u_fragment_fifo.u_write_side.ready``,
+limit 50 ps) and 5.5 ps for hclk (limit 125 ps), with no port register over
+at any corner (r18). No clock pin sees an edge slower than 37.5 ps at TT,
+against 60 ps (r18).
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip must balance each partner's clock against the mean insertion delay
@@ -205,7 +211,7 @@ the difference from the setup budget outside the block. One that arrives
 earlier must be covered by the partner's own hold margin, because the block
 assumes a minimum outside delay of 0 ps. For hclk and scan_clk the
 port registers' mean arrival of the sign-off run's clocks check stands in
-the table (r11).
+the table (r18).
 
 Port budgets
 ------------
@@ -266,9 +272,12 @@ clocked port.
 The table gives the worst slack of the paths that start at an input port or
 end at an output port of each interface, in func, as printed by
 ``scripts/port_margins.py`` from the timer's endpoint tables of the slack
-check of the release run on r11's routed database after its ECO round (r11). Capture has the
-same figures there, and every port path has at least the block's worst
-slack of the same mode and corner.
+check of r18's sign-off run on its routed database after the ECO round
+(r18). In capture the fill, command and fragment return ports have the
+same figures; the request and promote ports have more setup margin there
+(+264.1 / +377.1 / +438.5 ps at SS / TT / FF), and the AHB port, on
+scan_clk, +5,364.2 ps of setup and +15.6 ps of hold at FF. Every port path
+has at least the block's worst slack of the same mode and corner.
 
 .. list-table:: Port margins in func, worst slack of the interface's port paths
    :header-rows: 1
@@ -281,49 +290,49 @@ slack of the same mode and corner.
      - hold TT
      - hold FF
    * - request and promote
-     - +195.4 ps (r11)
-     - +338.5 ps (r11)
-     - +413.5 ps (r11)
-     - +70.4 ps (r11)
-     - +39.0 ps (r11)
-     - +19.1 ps (r11)
+     - +177.4 ps (r18)
+     - +301.4 ps (r18)
+     - +371.5 ps (r18)
+     - +57.2 ps (r18)
+     - +29.7 ps (r18)
+     - +13.3 ps (r18)
    * - fill
-     - +27.3 ps (r11)
-     - +173.3 ps (r11)
-     - +247.8 ps (r11)
-     - +106.8 ps (r11)
-     - +72.6 ps (r11)
-     - +52.4 ps (r11)
+     - +15.2 ps (r18)
+     - +168.7 ps (r18)
+     - +245.3 ps (r18)
+     - +103.8 ps (r18)
+     - +69.5 ps (r18)
+     - +49.0 ps (r18)
    * - command
-     - +29.1 ps (r11)
-     - +194.4 ps (r11)
-     - +286.6 ps (r11)
-     - +60.7 ps (r11)
-     - +34.2 ps (r11)
-     - +19.2 ps (r11)
+     - +53.6 ps (r18)
+     - +221.8 ps (r18)
+     - +309.1 ps (r18)
+     - +61.8 ps (r18)
+     - +34.8 ps (r18)
+     - +20.2 ps (r18)
    * - fragment return
-     - +100.3 ps (r11)
-     - +253.2 ps (r11)
-     - +329.6 ps (r11)
-     - +49.4 ps (r11)
-     - +30.5 ps (r11)
-     - +16.4 ps (r11)
+     - +73.6 ps (r18)
+     - +229.6 ps (r18)
+     - +312.1 ps (r18)
+     - +41.8 ps (r18)
+     - +24.6 ps (r18)
+     - +11.1 ps (r18)
    * - AHB
-     - +762.9 ps (r11)
-     - +943.2 ps (r11)
-     - +1042.0 ps (r11)
-     - +47.2 ps (r11)
-     - +26.8 ps (r11)
-     - +13.6 ps (r11)
+     - +768.4 ps (r18)
+     - +946.9 ps (r18)
+     - +1045.7 ps (r18)
+     - +59.2 ps (r18)
+     - +34.4 ps (r18)
+     - +18.0 ps (r18)
 
-The fill interface has the smallest setup margin at SS (+27.3 ps), and
-the AHB port the smallest hold margin at FF (+13.6 ps), then the fragment
-return (+16.4 ps): a flash back end whose clock reaches its fragment
-registers more than 16 ps after the mean clk_fl insertion delay breaks hold
-at the fast corner (r11).
+The fill interface has the smallest setup margin at SS (+15.2 ps), from
+``fill_ready``, and the fragment return the smallest hold margin at FF
+(+11.1 ps), then request and promote (+13.3 ps): a flash back end whose
+clock reaches its fragment registers more than 11 ps after the mean clk_fl
+insertion delay breaks hold at the fast corner (r18).
 
-In shift the block's worst setup slack is +507.7 / +626.8 / +692.8 ps at SS / TT / FF,
-and its worst hold slack +35.4 / +20.0 / +8.0 ps (r11).
+In shift the block's worst setup slack is +500.9 / +622.1 / +689.8 ps at SS / TT / FF,
+and its worst hold slack +35.0 / +21.0 / +10.4 ps (r18).
 
 Resets
 ------
@@ -421,7 +430,7 @@ finished page is left to send, and the fill port then waits for that page
 to complete. A back end that returns a page's offsets grouped by bank pair
 (``offset[1:0]``) loses cycles when misses have waiters. With all eight channels returning their pages interleaved,
 the rate is bounded by 0.89 beats per cycle (25.6 GB/s), and the bench
-measured 23.014 GB/s (r06).
+run ``interleaved`` measured 23.762 GB/s (RTL of ``07f6705``).
 
 Flash back end
 --------------
@@ -477,16 +486,16 @@ what the chip's own budget leaves after the block's drop.
      - run
    * - VDD
      - 14 mV (2%)
-     - 7.89 mV (1.13%)
-     - 6.11 mV
-     - r11
+     - 7.83 mV (1.12%)
+     - 6.17 mV
+     - r18
    * - VSS
      - 14 mV (2%)
-     - 9.11 mV (1.30%)
-     - 4.89 mV
-     - r11
+     - 9.15 mV (1.31%)
+     - 4.85 mV
+     - r18
 
-The workload power was 115.3 mW at TT (r11).
+The workload power was 118.2 mW at TT (r18).
 
 Test
 ----
@@ -503,14 +512,13 @@ The clock controllers' own flops are not scanned.
 ==================================  =============================================  =====
 item                                value                                          run
 ==================================  =============================================  =====
-chains 0 and 1                      981 flops each                                 r05
-chains 2 to 15                      980 flops each                                 r05
-scan flops                          15,682                                         r05
-balance                             981 against 980 flops (0.1%), limit 5%         r05
-shift cycles per load               981, 9.81 us at 100 MHz                        r05
-all chains flushed on the netlist   pass                                           r05
+chains 0 to 8                       995 flops each                                 r18
+chains 9 to 15                      994 flops each                                 r18
+scan flops                          15,913                                         r18
+balance                             995 against 994 flops (0.1%), limit 5%         r18
+shift cycles per load               995, 9.95 us at 100 MHz                        r18
+16 chains, flushed                  994 to 995 flops each, 2,629 shifts, pass      r18
 lockup latches                      not recorded                                   r05
-16 chains, flushed                  980 to 981 flops each, 2,595 shifts, pass      r11
 ==================================  =============================================  =====
 
 A chain passes from one clock tree to another only through a lockup latch,
@@ -532,7 +540,7 @@ their functional rate throughout:
 #. ``scan_mode`` is high for the whole test session, and ``scan_domain``
    selects the domain of the pattern (0 for clk_core, 1 for clk_fl). It is
    set before the load and held for the whole pattern.
-#. The chains are loaded in 981 scan_clk cycles with ``scan_en`` high.
+#. The chains are loaded in 995 scan_clk cycles (r18) with ``scan_en`` high.
 #. With scan_clk low, ``scan_en`` falls.
 #. With scan_clk still low, ``scan_trigger`` rises once. The selected
    controller takes it through a two-flop synchronizer on its own clock and
@@ -547,12 +555,13 @@ their functional rate throughout:
 The hclk domain captures on a scan_clk pulse with ``scan_en`` low, outside
 a trigger burst. Crossings between domains are not captured at speed, and
 the capture-mode constraints say so. The netlist simulation counted two
-pulses per trigger in the selected domain and none in the other (r11).
-The timed run, with SDF from the same routed database at SS and FF and 131
-of 131 instances and 195 of 195 wires annotated, measured an interval of
-1.1110 ns in clk_core and 1.0000 ns in clk_fl at the flop and the SRAM
-clock pins. Each high time was at least 52.5% of the period in clk_core and
-52.9% in clk_fl at SS, and at least 50.3% in both at FF (r11).
+pulses per trigger in the selected domain and none in the other (r18).
+The timed run, with SDF from the same routed database at SS and FF on 131
+of the cone's 133 instances (the two memory macros carry none) and 194
+wires, measured an interval of 1.1110 ns in clk_core and 1.0000 ns in
+clk_fl at the flop and the SRAM clock pins. Each high time was at least
+52.8% of the period in clk_core and 52.5% in clk_fl at SS, and at least
+50.3% in both at FF (r18).
 
 Estimates
 ---------
@@ -572,8 +581,11 @@ Departures and open items
      - figure
      - run
    * - whole sign-off
-     - SIGNOFF PASS, 29 checks passed with ``--release``; r09 failed electrical on 7 pins of one 64-load net, which the 32-pin fanout limit of r10 removed
-     - r11, r09, r10
+     - SIGNOFF PASS, 28 checks passed with ``--record`` on r18; no release run on r18, since the fill rate with more than half of the misses promoted stays open (below). Release 1.0: SIGNOFF PASS, 29 checks passed with ``--release`` on r11. r09 failed electrical on 7 pins of one 64-load net, which the 32-pin fanout limit of r10 removed
+     - r18, r11, r09, r10
+   * - fill rate with waiters
+     - a fill beat in every cycle with up to half of the misses promoted; in a sweep with offsets in random order (seeds 1 to 12) 70% promoted lost 123 of 40,000 cycles on one seed and 90% to 100% lost 0 to 5 a seed; with each page's offsets grouped by bank pair and 30% promoted, 6 to 12 a seed were lost (seeds 1 to 4), none without waiters. Measured on the RTL of ``07f6705`` with a testbench outside the tree
+     - 
    * - clock pin slew
      - 15 clk_core clock pins over 60 ps at TT in r06, worst 76.2 ps; none over from r08 on, after the leaf clustering within 15 um and the leaf split after global route
      - r06, r08, r09
@@ -584,8 +596,8 @@ Departures and open items
      - ``u_staging.u_fill.entries[1][144]``, behind a buffer in series that the leaf split after global route gave it, was clocked 57.86 ps after the port registers' mean at SS in r08, against 55.55 ps; r09 feeds that buffer beside the leaf's driver: 31.1 ps at SS, with no port register over (r09 whole run)
      - r08, r09
    * - clk_fl insertion delay at SS
-     - 356.3 ps on routed parasitics against the 350 ps target (clk_core 351.0 ps), inside the own check's 40 ps band; every sink within the 80 ps window at every corner (r11). r10 had 366.4 ps and an 81.5 ps window, from the reset synchronizer's leaf reached through the tree's top, which r11 feeds from the root
-     - r11, r10
+     - 346.2 ps on routed parasitics against the 350 ps target (clk_core 349.0 ps), every sink within the 80 ps window at every corner (r18). r11 had 356.3 ps (clk_core 351.0 ps), inside the own check's 40 ps band; r10 had 366.4 ps and an 81.5 ps window, from the reset synchronizer's leaf reached through the tree's top, which r11 feeds from the root
+     - r18, r11, r10
    * - register port in reset
      - the r05 views hold ``ahb_hreadyout`` low in reset; from r06 on it is high through reset, as the interface describes
      - r05, r06
@@ -593,11 +605,11 @@ Departures and open items
      - by design, and against the rule that no port accepts a transfer while the logic behind it is in reset, the register port takes an address phase in the last hclk edge of its reset, as AHB-Lite requires
      -
    * - cell count
-     - 96,150 synthesized and 103,318 in the routed netlist, against about 50,000 estimated
-     - r11
+     - 105,581 synthesized and 112,948 in the routed netlist, against about 50,000 estimated
+     - r18
    * - interleaved fill rate
-     - 23.014 GB/s against 28.8 GB/s for pages returned back to back, by architecture
-     - r06
+     - 23.762 GB/s against 28.8 GB/s for pages returned back to back, by architecture (bench run ``interleaved``, RTL of ``07f6705``)
+     - 
    * - insertion delay of hclk and scan_clk
      - not measured
      - r06

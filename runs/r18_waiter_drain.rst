@@ -200,7 +200,103 @@ further trials (the lane that the scatter takes next preferred first, and
 waited-on slots held back until eight fragments were ahead of their sent
 beats) still lost 0 to 4 cycles a seed at 100%.
 
-r18 wrote its routed database with 0 markers and was stopped before its ECO
-round. Not run on r18: the ECO round, the route check step, the finish
-steps and the GDS, the views, the sign-off run and the own checks on the
-routed layout. They are the next steps, from r18's routed database.
+ECO round and sign-off
+----------------------
+
+r18 wrote its routed database with 0 markers, and the make was stopped
+there. ``make signoff`` then went on from that database on a checkout of
+the same layout inputs (``rtl/``, ``flow/``, ``constraints/``,
+``design.json`` and ``Makefile`` as at ``07f6705``; the bench as at
+``adcc2a4``), with every earlier step up to date, at 8 threads and with no
+other run of the flow on the machine. It ended 1 h 47 min after it started
+and printed no error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - r18
+   * - ECO round, clock step (extraction 3 min 55 s, step 1 min 49 s)
+     - worst clock pin 44.7 ps, none over 50 ps, no buffer added
+   * - ECO round, repair step (extraction 4 min 41 s, step 1 min 58 s)
+     - slow setup +3.7 to +12.7 ps (3 cells to SLVT), fast hold +3.8 to +10.1 ps (81 cells to RVT); no slew driver swapped
+   * - route check step, beside the rest
+     - 1 h 13 min 28 s, 16.4 GB; no marker kept, 1,651 on the checker's window edges set aside, no net routed again; the checked database byte-identical to the repair step's, so the run beside it stands
+   * - finish steps and GDS
+     - GDS written 22 min after the make started
+   * - sign-off run (``signoff run --record -j 10``)
+     - **SIGNOFF PASS, 28 passed** in 5,054 s; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - views and view check
+     - 18 of 18 items, Liberty within 0.000 ps of flat timing at SS, TT and FF
+   * - own checks
+     - clock tree, capture pulses (untimed and timed at SS and FF), scan, reset, floorplan and fill rate passed
+
+Setup from the sign-off run (WNS; TNS 0 everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - TT
+     - FF
+   * - func and capture
+     - +15.2 ps
+     - +168.7 ps
+     - +245.3 ps
+   * - shift
+     - +500.9 ps
+     - +622.1 ps
+     - +689.8 ps
+
+The worst setup path runs from ``fill_ready`` into the fill skid
+(``u_staging.u_fill.entries[3][214]``), as at placement. Hold is +35.0,
++21.0 and +10.4 ps at SS, TT and FF in every mode, the worst at FF from
+``g_channel[1].u_scheduler.arrival_count[2]`` to
+``u_select.urgent_before[11]``.
+
+Other figures of the sign-off run: port skew at SS in func 20.4 ps for
+clk_core (limit 55.55 ps), 28.7 ps for clk_fl (limit 50 ps) and 5.5 ps for
+hclk (27 of 27 clock items); clock pin slew 37.5 ps at TT; worst slew
+299.9, 250.8 and 235.0 ps at SS, TT and FF against 320 ps; static IR drop
+VDD 1.12% (7.83 mV) and VSS 1.31% (9.15 mV); workload power 118.2 mW;
+105,581 cells synthesized, 112,948 placed, of which 8,056 SLVT (7.1%);
+utilization 56.1%; wire 856,843 um; drc 3 of 3, routing 6 of 6, lvs 7 of
+7; bench 18 of 18, coverage 99.20% of lines and 98.86% of branches,
+mutants 27 of 30 and 19 of 20 control, with survivors 7, 10, 29 and 102.
+
+The own checks on r18's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - mean insertion delay (earliest to latest sink)
+     - skew
+   * - clk_core, SS
+     - 349.0 ps (327.7 to 380.7 ps)
+     - 52.9 ps
+   * - clk_core, TT
+     - 266.3 ps (250.2 to 295.6 ps)
+     - 45.3 ps
+   * - clk_core, FF
+     - 221.5 ps (208.3 to 249.9 ps)
+     - 41.6 ps
+   * - clk_fl, SS
+     - 346.2 ps (316.4 to 361.8 ps)
+     - 45.5 ps
+   * - clk_fl, TT
+     - 260.0 ps (237.8 to 271.5 ps)
+     - 33.7 ps
+   * - clk_fl, FF
+     - 213.7 ps (195.6 to 224.1 ps)
+     - 28.5 ps
+
+Capture pulses: two per trigger in the selected domain and none in the
+other, 1.1110 ns and 1.0000 ns apart, high at least 52.8% (clk_core) and
+52.5% (clk_fl) of the period at SS and 50.3% at FF, with SDF on 131 of the
+133 instances of the cone (the 2 memory macros have none). Scan: 16 chains
+of 994 to 995 flops, flushed over 2,629 shifts. Reset: 24 control output
+bits known in 917 samples, 3 counter reads after reset completed. Fill
+rate: ``random_order`` and ``waiters_random_order`` a beat in each of
+40,000 cycles on seeds 1 to 3 (28.803 GB/s at 1.111 ns).

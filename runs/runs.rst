@@ -432,3 +432,12 @@ has a record beside this table.
      -
      - 0
      -
+   * - r18
+     -
+     - ECO round (3 cells to SLVT, 81 to RVT) and sign-off run: SIGNOFF PASS, 28 passed; view check and own checks passed; the route check step kept no marker and routed no net again
+     - +15.2
+     - 0
+     - +10.4
+     - 0
+     - pass
+     - 112,948 placed

@@ -11,7 +11,7 @@ hooks.
 
 ![layout](runs/layout.png)
 
-The picture is r16's routed GDS, signal metal M2 to M7, drawn by `make layout-image`.
+The picture is r18's routed GDS, signal metal M2 to M7, drawn by `make layout-image`.
 
 ## RTL and layout
 
@@ -37,41 +37,30 @@ runs `reset_core`, `promote`, `errors`, `workload` and `interleaved`, and
 the own check `make check-fill-rate`. Release 1.0 is commit `e6ff39f` with
 layout r11, and holds the RTL before these changes.
 
-r16 is the layout of `f48da80`: `make signoff` on a clean checkout with an
-empty `build/`, at 8 threads, with no other run of the flow on the machine.
-It wrote the GDS 4 h 25 min into the make (detailed routing 2 h 25 min
-54 s at 41.6 GB, no overflow at global route, 0 markers at the router's
-end). Its sign-off run (`signoff run --record -j 10`, beside the route
-check step, the views and the own checks) ended **SIGNOFF PASS, 28 checks
-passed** (1 h 5 min), with setup +7.4 ps (func and capture, SS) and the
-worst hold +6.5 ps (shift, FF). The view check passed, and the route check
-step, stopped with the make at 24 of its 32 strips, was run again on the
-same database with its rule's command line: no marker kept (1,580 on the
-checker's window edges set aside), no net routed again, the checked
-database byte-identical to the one signed off. The own checks on r16's
-layout: the clock tree check passed at SS, TT and FF (clk_core 347.3 ps
-mean insertion delay and 56.4 ps skew at SS, clk_fl 344.5 ps and 26.5 ps),
-the capture pulse check passed untimed and timed at SS and FF, the scan
-check passed (16 chains of 980 to 981 flops, 2,595 shifts), the reset check
-passed (24 bits known in 917 samples), and the floorplan check passed its
-27 items (utilization 53.8%, SLVT 5.4% at placement). The record is
-`runs/r16_rtl_faults.rst`.
+r18 is the layout of `07f6705`, the RTL at this commit
+(`runs/r18_waiter_drain.rst`). `make eco-round` on a clean checkout with an
+empty `build/`, at 8 threads, reached the routed database with no overflow
+at global route (setup +25.0 ps and hold +15.0 ps at the repair margins)
+and 0 markers at the detailed router's end (2 h 21 min 28 s at 41.2 GB).
+`make signoff` then went on from that routed database, with no other run
+of the flow on the machine: the ECO round (12 min 22 s; 3 cells to SLVT
+for setup, 81 to RVT for hold), the finish steps and the GDS, and beside
+them the route check step (1 h 13 min 28 s, 16.4 GB: no marker kept, 1,651
+on the checker's window edges set aside, no net routed again, the checked
+database byte-identical to the ECO round's), the views and the own checks.
+Its sign-off run (`signoff run --record -j 10`) ended **SIGNOFF PASS, 28
+checks passed** (1 h 24 min), with setup +15.2 ps (func and capture, SS)
+and the worst hold +10.4 ps (FF, every mode). The view check, the clock
+tree check at SS, TT and FF, the capture pulse check untimed and timed,
+the scan, reset, floorplan and fill-rate checks all passed on it; the make
+printed no error and ended 1 h 47 min after it started.
 
-r17 is the layout of `d820a4c` (`runs/r17_fill_rate.rst`): `make
-eco-round` on a clean checkout of `c1c6115` with an empty `build/`, at 8
-threads. It reached the routed database with no overflow at global route
-(setup +25.2 ps and hold +15.0 ps at the repair margins) and 0 markers at
-the detailed router's end (2 h 27 min 45 s at 41.6 GB), and was stopped
-before its ECO round. Its drain was changed again before that round.
-
-r18 is the layout of `07f6705` (`runs/r18_waiter_drain.rst`): `make
-eco-round` on a clean checkout with an empty `build/`, at 8 threads. It
-reached the routed database with no overflow at global route (setup
-+25.0 ps and hold +15.0 ps at the repair margins) and 0 markers at the
-detailed router's end (2 h 21 min 28 s at 41.2 GB), and was stopped before
-its ECO round. The RTL at this commit
-therefore has no signed-off layout yet: r16 is the signed-off layout, and
-its RTL differs only in the drain.
+r16 (`runs/r16_rtl_faults.rst`) was the signed-off layout of `f48da80`,
+whose drain still had the waiter gate (SIGNOFF PASS, 28 checks passed,
+setup +7.4 ps, hold +6.5 ps). r17 (`runs/r17_fill_rate.rst`), the layout
+of `d820a4c`, reached its routed database and was stopped before its ECO
+round, since its drain was changed again. No ECO or metal change was made
+for these RTL changes: each was laid out by a new run from synthesis.
 
 The runs before r16, from the first placement to r15, are kept in `runs/`
 with the run table `runs/runs.rst`.
@@ -79,65 +68,63 @@ with the run table `runs/runs.rst`.
 ## Targets
 
 Each target against the figure of the run that the row names. Rows that
-name r11 are from the release run on `e6ff39f`, whose RTL predates
-`f48da80`; rows that name r16 are from its sign-off run (`--record`) or its
-own checks on `f48da80`. Function figures come from the bench on the RTL of
-`07f6705`.
+name r18 are from its sign-off run (`--record`) or from the own checks
+that `make signoff` ran on its layout, RTL of `07f6705`. Function figures
+come from the bench on the RTL of `07f6705`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | r16 sign-off run, `f48da80` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | r18 sign-off run, `07f6705` |
 | fill bandwidth, pages back to back, no waiters | 28.8 GB/s | 28.803 GB/s | bench `test=workload` on the RTL of `07f6705` |
 | fill bandwidth, pages back to back in random offset order, no waiters | 28.8 GB/s, a beat in every cycle | 28.803 GB/s at 1.111 ns (28.800 GB/s at 900 MHz), a beat in each of 40,000 cycles | bench `test=workload` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `07f6705` |
 | fill bandwidth with 30% of misses promoted, pages back to back, offsets in order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles | bench `test=promote` on the RTL of `07f6705`; `waiters_in_order` on seeds 1 to 24 |
 | fill bandwidth with 30% of misses promoted, pages back to back in random offset order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles | bench `test=interleaved` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `07f6705`; `waiters_random_order` on seeds 1 to 24 |
 | fill bandwidth, pages interleaved | recorded | 23.762 GB/s | bench `test=interleaved` on the RTL of `07f6705` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote`, in CI |
-| die outline | 2:1, long edge north | 327.78 x 163.89 um | r16 sign-off run |
-| die area | at most 53,720 um2 | 53,719.9 um2 | r16 sign-off run |
-| utilization of the core | 54% | 53.8% placed (`make check-floorplan`), 55.3% routed (sign-off figure) | r16 |
-| routed setup, SS / TT / FF | 0 | func and capture +7.4 / +175.3 / +251.6 ps; shift +503.4 / +624.2 / +691.0 ps; TNS 0 | r16 sign-off run |
-| routed hold, SS / TT / FF | 0 | func and capture +28.9 / +19.5 / +10.0 ps; shift +28.9 / +19.5 / +6.5 ps | r16 sign-off run |
-| insertion delay at SS, clk_core / clk_fl | 350 ps | 347.3 / 344.5 ps on routed parasitics | r16, `make check-clock-tree` |
-| skew, clk_core / clk_fl, SS / TT / FF | 80 ps | clk_core 56.4 / 48.9 / 45.6 ps, clk_fl 26.5 / 19.9 / 16.1 ps | r16, `make check-clock-tree` |
-| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | clk_core 30.3 ps and clk_fl 12.3 ps at SS in func; clocks check pass, 27 of 27 items | r16 sign-off run |
-| slew | 320 ps | none over; worst 295.9 / 266.0 / 272.0 ps at SS / TT / FF; electrical 19 of 19 | r16 sign-off run |
-| clock pin slew | 60 ps at TT | worst 30.1 ps, none over | r16 sign-off run |
-| static IR drop per rail | 2% | worst rail 1.30% (9.12 mV); per rail in r11: VDD 1.13%, VSS 1.30% | r16 sign-off run (ir 2 of 2) |
-| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r16 sign-off run |
-| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r16 sign-off run |
-| workload power | recorded | 115.6 mW | r16 sign-off run |
-| SLVT share of cells | 35% | 6.76%, 7,399 of 109,394 instances | r16 netlist |
-| scan chains | 16, within 5% | 16 chains of 980 to 981 flops, all flushed over 2,595 shifts | r16 netlist (`make check-scan`) |
-| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.6% / 52.9% at SS and 50.3% / 50.3% at FF; 134 of the cone's 136 instances carry delays, the 2 memory macros none | r16 (`make check-pulses`, untimed and `--timed`) |
-| view check | pass | 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner | r16 views (`make check-views`) |
-| control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | synthesized netlist of the RTL of `07f6705` (`make check-reset-x`) |
-| floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 53.8% (cells, taps and macros), SLVT 5.4% at placement, 16 chains spread 0.1% | r16's placed database, `make check-floorplan` |
-| cells | about 50,000 | 101,429 synthesized, 109,380 placed in the routed database | r16 sign-off run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (2 more proved equivalent); the survivors are listed below | function checks on the RTL and bench of `07f6705`; CI runs them on this commit |
-| coverage, lines / branches | 90% | 99.20% / 98.86% | function checks on the RTL and bench of `07f6705` |
+| die outline | 2:1, long edge north | 327.78 x 163.89 um | r18 sign-off run |
+| die area | at most 53,720 um2 | 53,719.9 um2 | r18 sign-off run |
+| utilization of the core | 54% | 54.7% placed (`make check-floorplan`), 56.1% routed (sign-off figure) | r18 |
+| routed setup, SS / TT / FF | 0 | func and capture +15.2 / +168.7 / +245.3 ps; shift +500.9 / +622.1 / +689.8 ps; TNS 0 | r18 sign-off run |
+| routed hold, SS / TT / FF | 0 | +35.0 / +21.0 / +10.4 ps in func, shift and capture | r18 sign-off run |
+| insertion delay at SS, clk_core / clk_fl | 350 ps | 349.0 / 346.2 ps on routed parasitics | r18, `make check-clock-tree` |
+| skew, clk_core / clk_fl, SS / TT / FF | 80 ps | clk_core 52.9 / 45.3 / 41.6 ps, clk_fl 45.5 / 33.7 / 28.5 ps | r18, `make check-clock-tree` |
+| port skew | 50 ps clk_fl, 55.55 ps clk_core (5% of the period) | clk_core 20.4 ps and clk_fl 28.7 ps at SS in func; clocks check pass, 27 of 27 items | r18 sign-off run |
+| slew | 320 ps | none over; worst 299.9 / 250.8 / 235.0 ps at SS / TT / FF; electrical 19 of 19 | r18 sign-off run |
+| clock pin slew | 60 ps at TT | worst 37.5 ps, none over | r18 sign-off run |
+| static IR drop per rail | 2% | VDD 1.12% (7.83 mV), VSS 1.31% (9.15 mV) | r18 sign-off run (ir 2 of 2) |
+| DRC, routing rules, LVS | pass | drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r18 sign-off run |
+| equivalence, gate simulation, rtl, grid, placement, macros, power, corners, parasitics, constraints, exceptions, crossings, electrical | pass | pass | r18 sign-off run |
+| workload power | recorded | 118.2 mW | r18 sign-off run |
+| SLVT share of cells | 35% | 7.1%, 8,056 of 112,948 standard cells | r18 netlist |
+| scan chains | 16, within 5% | 16 chains of 994 to 995 flops, all flushed over 2,629 shifts | r18 netlist (`make check-scan`) |
+| capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.8% / 52.5% at SS and 50.3% / 50.3% at FF; 131 of the cone's 133 instances carry delays, the 2 memory macros none | r18 (`make check-pulses`, untimed and `--timed`) |
+| view check | pass | 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner | r18 views (`make check-views`) |
+| control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | synthesized netlist of r18, RTL of `07f6705` (`make check-reset-x`) |
+| floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 54.7% (cells, taps and macros), SLVT 5.8% at placement, 16 chains spread 0.1% | r18's placed database, `make check-floorplan` |
+| cells | about 50,000 | 105,581 synthesized, 112,948 placed in the routed database | r18 sign-off run |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (2 more proved equivalent); the survivors are listed below | r18 sign-off run and the function checks on the RTL and bench of `07f6705`; CI runs them on this commit |
+| coverage, lines / branches | 90% | 99.20% / 98.86% | r18 sign-off run, RTL and bench of `07f6705` |
 
 ## Status
 
 Closed: the specification, interface and review table; both protocol
 models; the RTL at full size; the testbench (coverage and mutants passing,
 in CI); the three-mode constraints; the flow to a routed database and a
-GDS; SIGNOFF PASS on r16 (RTL of `f48da80`) and with `--release` on r11 (the RTL before it), with routed setup and
-hold in every mode and corner, slew, clock pin slew, port skew, static IR
+GDS; SIGNOFF PASS on r18 (RTL of `07f6705`, unchanged at this commit) and with
+`--release` on r11 (release 1.0), with routed setup and hold in every mode
+and corner, slew, clock pin slew, port skew, static IR
 drop, drc, routing rules and lvs; the own clock-tree check at every corner;
 the view writer and view check; the timed pulse check; the scan, reset and
-floorplan checks; one fill beat in every cycle with pages in order and in
-random offset order, without waiters and with 30% of the misses promoted (`make check-fill-rate` and
-the bench runs `workload`, `promote` and `interleaved`, RTL of `07f6705`).
+floorplan checks, all on r18; one fill beat in every cycle with pages in
+order and in random offset order, without waiters and with 30% of the
+misses promoted (`make check-fill-rate` and the bench runs `workload`,
+`promote` and `interleaved`, RTL of `07f6705`).
 
 Open:
 
-- The RTL of `07f6705` has no finished layout. r18 reached the routed
-  database (0 markers) and was stopped before its ECO round; the ECO
-  round, the route check step, the GDS, the views, the sign-off run
-  and the own checks on its layout have not run. It stands in
-  `signoff/pending`. The integration notes keep the figures of release 1.0
-  (r11) until that layout is signed off.
+- No release run (`--release`) was made on r18: the `fill_rate` item
+  below stays in `signoff/pending`, and the release bars allow nothing
+  open. Release 1.0 (r11) remains the last released layout.
 - Full fill rate holds with up to half of the misses promoted, not with
   more. A sweep of the bench's waiter traffic (offsets in random order,
   seeds 1 to 12, RTL of `07f6705`, a scratch testbench outside the tree)
@@ -152,18 +139,24 @@ Open:
   30% promoted (seeds 1 to 4), since a waited-on slot's beats can all lie
   in the pair that the scatter writes for 32 cycles. It stands in
   `signoff/pending` as `fill_rate`.
+- The sign-off run's equivalence checks compare with `scan_en` and
+  `scan_mode` low only, and leave the 16 `scan_out` bits out; the scan
+  check stands for the chains. Its `rtl` check is not a full proof: 2 of
+  50,056 compare points (`u_intake.buffer_data[2]` and `[66]`) rest on
+  20,000 random cycles (r18 sign-off run).
 - Mutants 7, 10 and 29 (all) and 102 (control) survive the bench (below).
   10 cannot be told apart at the ports from the reset state that the bench
   starts in; the four-state reset check fails on it.
 - The ECO round does not insert buffers on the routed database. Detailed
-  routing holds about 41 GB (r16: 41.6 GB at its peak, 2 h 25 min at 8
+  routing holds about 41 GB (r18: 41.2 GB at its peak, 2 h 21 min at 8
   threads) against the machine's 48 GB, and routing one net again takes as
   much, because the router visits the whole die in each pass
   (`runs/r13_route_check.rst`, `runs/r14_threads_and_memory.rst`). The round
   swaps thresholds only; the fanout limit and the repair margins at global
   route carry slew and hold.
 
-Mutants that survive the bench (RTL and bench of `07f6705`), as
+Mutants that survive the bench (RTL of `07f6705`, the bench at this
+commit, r18 sign-off run), as
 the mutants check names them. Mutant numbers follow the draw over the RTL.
 97, a `node_found` bit of the drain order's primary search stuck at 1,
 survived on the RTL of `d820a4c`, where the waiter gate held back the
@@ -209,9 +202,10 @@ netlist, SPEF, the three mode SDCs and the pin file) under `build/views`.
 `make check-views` reads the views back against the RTL ports, the pin
 plan, the netlist and flat timing of the routed database (within 2 ps), and
 `make check-pulses` runs the capture pulse check untimed and with SDF at SS
-and FF. `make check-fill-rate` runs the bench run `random_order`, which is
-not one of the sign-off bench's twelve runs, on three seeds at the default
-settings and requires a fill beat in every cycle of its window. The run
+and FF. `make check-fill-rate` runs the bench runs `random_order` and
+`waiters_random_order`, which are not among the sign-off bench's twelve
+runs, on three seeds each at the default settings and requires a fill beat
+in every cycle of each window. The run
 `workload` ends with the same window at its own settings.
 `signoff run signoff/canberra_fs.toml --release` runs the release bars,
 with nothing open allowed.
