@@ -276,7 +276,7 @@ check of r18's sign-off run on its routed database after the ECO round
 (r18). In capture the fill, command and fragment return ports have the
 same figures; the request and promote ports have more setup margin there
 (+264.1 / +377.1 / +438.5 ps at SS / TT / FF), and the AHB port, on
-scan_clk, +5,364.2 ps of setup and +15.6 ps of hold at FF. Every port path
+scan_clk, +5,364.2 ps of setup at SS and +15.6 ps of hold at FF. Every port path
 has at least the block's worst slack of the same mode and corner.
 
 .. list-table:: Port margins in func, worst slack of the interface's port paths
@@ -327,9 +327,10 @@ has at least the block's worst slack of the same mode and corner.
 
 The fill interface has the smallest setup margin at SS (+15.2 ps), from
 ``fill_ready``, and the fragment return the smallest hold margin at FF
-(+11.1 ps), then request and promote (+13.3 ps): a flash back end whose
-clock reaches its fragment registers more than 11 ps after the mean clk_fl
-insertion delay breaks hold at the fast corner (r18).
+(+11.1 ps, from ``frag_offset[1]``), then request and promote (+13.3 ps):
+a flash back end whose clock reaches its fragment-return registers more
+than 11 ps before the mean clk_fl insertion delay, with no outside delay
+to cover it, breaks hold at the fast corner (r18).
 
 In shift the block's worst setup slack is +500.9 / +622.1 / +689.8 ps at SS / TT / FF,
 and its worst hold slack +35.0 / +21.0 / +10.4 ps (r18).
