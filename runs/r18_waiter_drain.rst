@@ -200,6 +200,57 @@ further trials (the lane that the scatter takes next preferred first, and
 waited-on slots held back until eight fragments were ahead of their sent
 beats) still lost 0 to 4 cycles a seed at 100%.
 
+A third trial, made after r18 was signed off, lengthened the start hold
+(simulation only, the same scratch hub; the RTL keeps four cycles). The
+hold sets how many beats the drain has in hand when a page finds it idle,
+and each gap in the fragment stream uses up some of them. Lost cycles per
+seed, seeds 1 to 12 unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - hold 4 (``07f6705``)
+     - hold 8
+     - hold 12
+     - hold 16
+   * - random order, 90% promoted
+     - 2, 3, 3, 0, 2, 0, 0, 0, 0, 0, 3, 0
+     - 2, 3, 2, 0, 3, 0, 0, 0, 0, 0, 2, 0
+     - 0 on every seed
+     - 0 on every seed
+   * - random order, 100% promoted
+     - 2, 3, 3, 0, 2, 0, 4, 0, 2, 2, 3, 5
+     - 2, 3, 2, 0, 3, 0, 3, 0, 1, 1, 2, 4
+     - 2 on seed 7, 1 on seed 10, 0 elsewhere
+     - 0 on every seed
+   * - random order, 70% promoted
+     - 123 on seed 11, 0 elsewhere
+     - 126 on seed 11
+     - 127 on seed 11
+     - 127 on seed 11
+   * - grouped by bank pair, 30% promoted
+     - 6, 9, 12, 8, 9, 12, 9, 11 (seeds 1 to 8)
+     -
+     - 2, 4, 1, 1, 4, 0, 4, 1, 4, 0, 1, 2
+     - 0, 2, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0
+   * - grouped by bank pair, 10% promoted with their request
+     - 3, 2, 8, 5, 1, 2, 5, 0, 2, 8, 8, 2, 2, 2, 5, 8 (seeds 1 to 16)
+     -
+     - 5 on seed 7, 0 elsewhere (seeds 1 to 16)
+     - 3 on seed 7, 0 elsewhere
+   * - random order or grouped, no waiters
+     - 0 on every seed
+     -
+     - 0 on every seed
+     -
+
+A hold of 16 cycles removes the losses at 90% and 100% and leaves 0 to 3
+cycles a seed with grouped offsets. It adds up to 12 cycles of latency to a
+page that finds the drain idle, and leaves the 70% case, which the plan
+sets, as it was. It is not in the RTL: the change would need a new layout
+and sign-off.
+
 ECO round and sign-off
 ----------------------
 

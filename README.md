@@ -136,8 +136,13 @@ Open:
   once the page is complete, so a page-long gap is a limit of the plan,
   not of this RTL. With each page's offsets grouped by bank pair, the
   same sweep lost no cycle without waiters and 6 to 12 cycles a seed with
-  30% promoted (seeds 1 to 4), since a waited-on slot's beats can all lie
-  in the pair that the scatter writes for 32 cycles. It stands in
+  30% promoted (seeds 1 to 8), since a waited-on slot's beats can all lie
+  in the pair that the scatter writes for 32 cycles. Of three further
+  trials in simulation, a start hold of 16 cycles in place of 4 came
+  closest: no loss at 90% and 100%, 0 to 3 cycles a seed with grouped
+  offsets, the 70% case unchanged, and up to 12 cycles more latency for a
+  page that finds the drain idle (`runs/r18_waiter_drain.rst`). It is not
+  in the RTL, since it needs a new layout. The item stands in
   `signoff/pending` as `fill_rate`.
 - The sign-off run's equivalence checks compare with `scan_en` and
   `scan_mode` low only, and leave the 16 `scan_out` bits out; the scan
