@@ -170,7 +170,7 @@ of the waited-on slot and the run `promote` catches it.
 
 | mutant | what it changes | evidence |
 |---|---|---|
-| 7, `use_backup` stuck at 0 as the select between the backup's and the spare's pairs in the drain's `lane_usable` | when the primary has no free pair, the pick is made only if the spare has one, so a cycle in which the backup alone has a free pair is lost; the slot and pair chosen are unchanged | not killed. It changes no beat, only whether one leaves in such a cycle, and in the bench's traffic the spare names a readable slot in each of them. The scratch sweep above told it from the RTL only where the RTL itself loses cycles: at 90% and 100% of misses promoted, 8 of 24 seeds lost a different number of cycles, more with the mutant on 7 of them. No window that the RTL passes tells them apart yet |
+| 7, `use_backup` stuck at 0 as the select between the backup's and the spare's pairs in the drain's `lane_usable` | when the primary has no free pair, the pick is made only if the spare has one, so a cycle in which the backup alone has a free pair is lost; the slot and pair chosen are unchanged | not killed. It changes no beat, only whether one leaves in such a cycle, and in the bench's traffic the spare names a readable slot in each of them. The scratch sweep above told it from the RTL only where the RTL itself loses cycles: at 90% (seeds 1 to 12) and 100% (seeds 1 to 24) of misses promoted, 18 of the 36 runs lost a different number of cycles, more with the mutant in 12 of them and fewer in 6. No window that the RTL passes tells them apart yet |
 | 10, `ahb_reset` stuck at 0 as the reset of the clk_core side's snapshot receive state (`core_registers`) | that state (seen, capture, ready and acknowledge toggle) is never cleared. After `hresetn` the register side's toggle restarts at zero, and the clk_core side follows it to zero within four clk_core cycles, or takes one snapshot of its own when clk_core leaves a reset held across `hresetn` | not killed. A scratch testbench outside the tree drove the RTL and the mutant side by side through their ports over 43,771 sequences (odd and even numbers of counter reads, then `hresetn` alone, `core_rst_n` held across `hresetn` and released from 6 ns before to 10 ns after it in 0.1 ns steps at 10 clk_core phases, and either reset falling into a waiting read) with a counter read as early as the interface allows. Both gave the same OKAY and ERROR responses, every value was a snapshot of the counter taken during its read, and the worst wait was 8 hclk cycles on the mutant and 7 on the RTL, against the interface's 16. The mutant hangs every counter read only from a power-up state with the acknowledge toggle 1 and seen 0; the bench's simulator starts every flop at zero and cannot reach it. The four-state reset check reaches it: `make check-reset-x` makes three counter reads after reset, which complete on the RTL and never end on this change (`tests/cases/reset_x_snapshot_reset.patch`, `ahb_hreadyout` still low after 40 hclk cycles) |
 | 29, the fragment FIFO macro's read enable stuck high | nothing at the read path's outputs | full proof, `tests/cases/mutant_fifo_read_enable.sby` |
 | 102 (control), `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s on the RTL of `f48da80`, whose channel logic is unchanged at `07f6705`; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
