@@ -248,8 +248,9 @@ seed, seeds 1 to 12 unless named:
 A hold of 16 cycles removes the losses at 90% and 100% and leaves 0 to 3
 cycles a seed with grouped offsets. It adds up to 12 cycles of latency to a
 page that finds the drain idle, and leaves the 70% case, which the plan
-sets, as it was. It is not in the RTL: the change would need a new layout
-and sign-off.
+sets, as it was. With it the bench's twelve runs passed (a Verilator build
+outside the sign-off command). It is not in the RTL: the change would need
+a new layout and sign-off.
 
 ECO round and sign-off
 ----------------------
