@@ -2,6 +2,9 @@ module drain
   import fs_pkg::*;
 #(
   parameter int CREDITS = 4,
+  parameter int START_HOLD = 40,
+  parameter int EARLY_FRAGMENTS = 16,
+  parameter int STAGED_LOW = 48,
   localparam int CREDIT_BITS = $clog2(CREDITS + 1)
 ) (
   input  logic                 clk,
@@ -11,6 +14,7 @@ module drain
   input  logic [SLOTS-1:0]     slot_waiter,
   input  logic [SLOTS-1:0]     slot_complete,
   input  logic [SLOTS-1:0]     slot_received,
+  input  logic [7:0]           slot_fragments [SLOTS],
   input  logic [ID_BITS-1:0]   slot_owner [SLOTS],
   input  logic [BEATS-1:0]     slot_arrival [SLOTS],
   input  logic [BEATS-1:0]     slot_sent [SLOTS],
@@ -39,6 +43,11 @@ module drain
 );
 
   logic [SLOTS-1:0] eligible;
+  logic [SLOTS-1:0] finished;
+  logic [SLOTS-1:0] send_early;
+  logic [7:0]       staged [SLOTS];
+  logic [10:0]      staged_total;
+  logic             staged_low;
   logic [3:0]       candidate_found [SLOTS];
   logic [3:0]       candidate_valid [SLOTS];
   logic [4:0]       candidate_index [SLOTS][4];
@@ -46,6 +55,7 @@ module drain
   logic [SLOTS-1:0] last_hold;
   logic [SLOTS-1:0] idle_hold;
   logic [3:0]       search_found [SLOTS];
+  logic [3:0]       search_after [SLOTS];
   logic [31:0]      sent_row_hit;
 
   logic [2:0]       primary_slot;
@@ -55,6 +65,7 @@ module drain
   logic [3:0]       blocked_next;
   logic [SLOTS-1:0] spare_readable;
   logic [SLOTS-1:0] spare_waited;
+  logic [SLOTS-1:0] spare_finished;
   logic [SLOTS-1:0] spare_choice;
   logic             spare_found;
   logic [2:0]       spare_next;
@@ -88,7 +99,7 @@ module drain
   logic [4:0]       pick_index;
   logic [CREDIT_BITS-1:0] credit;
   logic             issue;
-  logic [2:0]       hold_count;
+  logic [5:0]       hold_count;
   logic             start_hold;
 
   logic             tag_valid [2];
@@ -100,8 +111,50 @@ module drain
 
   // Beat search, one candidate per slot and bank pair. A slot without a
   // waiter drains once its data-out has ended, which the fragment count
-  // shows a cycle before the bitmap does.
-  assign eligible = slot_busy & (slot_complete | slot_received | slot_waiter);
+  // shows a cycle before the bitmap does, or earlier when sent early.
+  assign finished = slot_complete | slot_received;
+  assign eligible = slot_busy & (finished | slot_waiter | send_early);
+
+  // Beats held in the banks, per slot and in total, registered in two
+  // stages. A finished page counts its unsent beats, any other page its
+  // arrived and unsent fragments. The total is an estimate, since a slot
+  // kept across fl_rst_n can hold beats of an earlier data-out, and it only
+  // decides when a page is sent early.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (~slot_busy[slot]) begin
+        staged[slot] <= '0;
+      end else if (finished[slot]) begin
+        staged[slot] <= 8'(BEATS) - slot_sent_count[slot];
+      end else begin
+        staged[slot] <= slot_fragments[slot] - slot_sent_count[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_total <= ((11'(staged[0]) + 11'(staged[1])) + (11'(staged[2]) + 11'(staged[3]))) +
+      ((11'(staged[4]) + 11'(staged[5])) + (11'(staged[6]) + 11'(staged[7])));
+  end
+
+  assign staged_low = staged_total < 11'(STAGED_LOW);
+
+  // Early send. The finished pages are the drain's reserve for the cycles
+  // in which the scatter holds the pair of every other beat, which with a
+  // page's offsets grouped by pair lasts up to 64 cycles, so a page without
+  // a waiter is held until finished. Once the banks hold fewer than 48
+  // beats that reserve is gone, and the fill port would wait for the page
+  // to complete. Such a page is then sent as its fragments arrive, from its
+  // 16th on, until the slot is freed.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (reset | ~slot_busy[slot]) begin
+        send_early[slot] <= 1'b0;
+      end else if ((slot_fragments[slot] >= 8'(EARLY_FRAGMENTS)) & staged_low) begin
+        send_early[slot] <= 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     sent_row_hit = '0;
@@ -169,6 +222,7 @@ module drain
       );
 
       assign search_found[slot][pair] = found;
+      assign search_after[slot][pair] = found_after;
       assign picked_here = issue & (pick_slot == slot) & (pick_pair == pair);
       assign candidate_found[slot][pair] = (picked_here ? found_after : found) & eligible[slot] & ~last_hold[slot];
 
@@ -225,6 +279,7 @@ module drain
     .reset         (reset),
     .slot_ready    (slot_ready),
     .slot_waiter   (slot_waiter),
+    .slot_finished (finished),
     .primary_slot  (primary_slot),
     .primary_valid (primary_valid),
     .backup_slot   (backup_slot),
@@ -235,8 +290,9 @@ module drain
   // backup has a free pair. A slot that is not named now cannot be picked in
   // this cycle, so its next candidates are this cycle's search results, and
   // it qualifies with one of them outside the pair that the scatter takes
-  // next. A named slot may lose one pair to this cycle's pick and needs two.
-  // The spare is therefore readable whenever it is used.
+  // next. A named slot may lose one pair to this cycle's pick. It needs two,
+  // or one that holds a second beat besides its candidate. The spare is
+  // therefore readable whenever it is used.
   always_comb begin
     blocked_next = '0;
     blocked_next[block_next_pair] = block_next_valid;
@@ -244,22 +300,25 @@ module drain
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_spare
     logic [3:0] next_free;
+    logic [3:0] next_kept;
     logic       named;
     logic       one_free;
     logic       two_free;
 
     assign next_free = search_found[slot] & {4{eligible[slot] & ~idle_hold[slot]}} & ~blocked_next;
+    assign next_kept = search_after[slot] & {4{eligible[slot] & ~idle_hold[slot]}} & ~blocked_next;
     assign named = (primary_valid & (primary_slot == slot)) | (backup_valid & (backup_slot == slot)) |
       (spare_valid & (spare_slot == slot));
     assign one_free = |next_free;
     assign two_free = (next_free[0] & (next_free[1] | next_free[2] | next_free[3])) |
       (next_free[1] & (next_free[2] | next_free[3])) | (next_free[2] & next_free[3]);
-    assign spare_readable[slot] = named ? two_free : one_free;
+    assign spare_readable[slot] = named ? (two_free | (|next_kept)) : one_free;
   end
 
-  // waited-on slots first
+  // waited-on slots first, then finished pages
   assign spare_waited = spare_readable & slot_waiter;
-  assign spare_choice = (|spare_waited) ? spare_waited : spare_readable;
+  assign spare_finished = spare_readable & finished;
+  assign spare_choice = (|spare_waited) ? spare_waited : (|spare_finished) ? spare_finished : spare_readable;
 
   find_first #(.WIDTH(SLOTS)) u_spare (
     .bits  (spare_choice),
@@ -325,18 +384,16 @@ module drain
   assign pick_index = use_primary ? candidate_index[primary_slot][pick_pair] :
                       use_backup ? candidate_index[backup_slot][pick_pair] : candidate_index[spare_slot][pick_pair];
 
-  // Start hold. A page that finds the drain idle waits four cycles before
-  // its first pick, so that the drain runs that far behind the fill.
-  // Scatter and drain both move one beat per cycle, so without the hold a
-  // page could end with its last beats in the pair that the scatter takes
-  // before the next page is complete, and lose a cycle. Waited-on pages are
-  // held too, since one sent as its beats arrive leaves the drain no beats
-  // in hand.
+  // Start hold. A page that finds the drain idle waits 40 cycles before its
+  // first pick, so that the drain runs that far behind the fill. Scatter and
+  // drain both move one beat per cycle, and a page sent as its beats arrive
+  // would otherwise leave the drain only beats in the pair that the scatter
+  // takes, for up to 32 cycles with a page's offsets grouped by pair.
   always_ff @(posedge clk) begin
     if (reset | ~|slot_ready) begin
-      hold_count <= 3'd4;
+      hold_count <= 6'(START_HOLD);
     end else if (hold_count != '0) begin
-      hold_count <= hold_count - 3'd1;
+      hold_count <= hold_count - 6'd1;
     end
   end
 

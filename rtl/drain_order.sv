@@ -5,6 +5,7 @@ module drain_order
   input  logic             reset,
   input  logic [SLOTS-1:0] slot_ready,
   input  logic [SLOTS-1:0] slot_waiter,
+  input  logic [SLOTS-1:0] slot_finished,
   output logic [2:0]       primary_slot,
   output logic             primary_valid,
   output logic [2:0]       backup_slot,
@@ -12,6 +13,8 @@ module drain_order
 );
 
   logic [SLOTS-1:0] waited_ready;
+  logic [SLOTS-1:0] finished_ready;
+  logic [SLOTS-1:0] other_finished;
   logic [SLOTS-1:0] other_ready;
   logic [SLOTS-1:0] other_waited;
   logic [SLOTS-1:0] primary_choice;
@@ -29,9 +32,11 @@ module drain_order
   logic [2:0]       primary_next;
 
   assign waited_ready = slot_ready & slot_waiter;
+  assign finished_ready = slot_ready & slot_finished;
 
-  // primary: from the current slot onwards, waited-on slots first
-  assign primary_choice = (|waited_ready) ? waited_ready : slot_ready;
+  // primary: from the current slot onwards, waited-on slots first, then
+  // finished pages
+  assign primary_choice = (|waited_ready) ? waited_ready : (|finished_ready) ? finished_ready : slot_ready;
   assign primary_from = primary_choice & ({SLOTS{1'b1}} << primary_slot);
 
   find_first #(.WIDTH(SLOTS)) u_primary_from (
@@ -48,14 +53,15 @@ module drain_order
 
   assign primary_next = primary_from_found ? primary_from_slot : primary_wrap_slot;
 
-  // backup: the next ready slot after the new primary, waited-on slots first
+  // backup: the next ready slot after the new primary, in the same order
   always_comb begin
     other_ready = slot_ready;
     other_ready[primary_next] = 1'b0;
   end
 
   assign other_waited = other_ready & slot_waiter;
-  assign backup_choice = (|other_waited) ? other_waited : other_ready;
+  assign other_finished = other_ready & slot_finished;
+  assign backup_choice = (|other_waited) ? other_waited : (|other_finished) ? other_finished : other_ready;
 
   assign backup_from = backup_choice & ({SLOTS{1'b1}} << primary_next);
 

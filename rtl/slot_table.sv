@@ -26,6 +26,7 @@ module slot_table
   output logic [SLOTS-1:0]   slot_waiter,
   output logic [SLOTS-1:0]   slot_complete,
   output logic [SLOTS-1:0]   slot_received,
+  output logic [7:0]         slot_fragments [SLOTS],
   output logic [ID_BITS-1:0] slot_owner [SLOTS],
   output logic [BEATS-1:0]   slot_arrival [SLOTS],
   output logic [BEATS-1:0]   slot_sent [SLOTS],
@@ -70,6 +71,7 @@ module slot_table
     // come. The report does not wait for filling, so a last fragment written
     // in the first cycle of an abort still frees its entry.
     assign slot_received[slot] = fragment_count[slot][7];
+    assign slot_fragments[slot] = fragment_count[slot];
     assign done_pending[slot] = slot_received[slot] & ~done_reported[slot];
 
     // ownership, released only once no data-out is outstanding

@@ -43,6 +43,7 @@ module staging
   logic [SLOTS-1:0]     slot_waiter;
   logic [SLOTS-1:0]     slot_complete;
   logic [SLOTS-1:0]     slot_received;
+  logic [7:0]           slot_fragments [SLOTS];
   logic [BEATS-1:0]     slot_arrival [SLOTS];
   logic [BEATS-1:0]     slot_sent [SLOTS];
   logic [7:0]           slot_sent_count [SLOTS];
@@ -98,6 +99,7 @@ module staging
     .slot_waiter     (slot_waiter),
     .slot_complete   (slot_complete),
     .slot_received   (slot_received),
+    .slot_fragments  (slot_fragments),
     .slot_owner      (slot_owner),
     .slot_arrival    (slot_arrival),
     .slot_sent       (slot_sent),
@@ -151,6 +153,7 @@ module staging
     .slot_waiter      (slot_waiter),
     .slot_complete    (slot_complete),
     .slot_received    (slot_received),
+    .slot_fragments   (slot_fragments),
     .slot_owner       (slot_owner),
     .slot_arrival     (slot_arrival),
     .slot_sent        (slot_sent),
