@@ -68,9 +68,10 @@ endif
 check-scan:
 	scripts/check_scan.sh $(FLOW_RESULTS_DIR)/6_final.v
 
-# a fill beat in every cycle with pages in random offset order, without and
-# with waiters (bench runs random_order and waiters_random_order, which are
-# not among the sign-off bench's twelve runs)
+# a fill beat in every cycle in the fill-rate windows, each run alone on
+# three seeds (bench runs random_order, waiters_random_order, grouped_order,
+# waiters_grouped_order, all_waiters_random_order and plain_after_waiters,
+# which are not among the sign-off bench's twelve runs)
 check-fill-rate:
 	scripts/check_fill_rate.sh
 

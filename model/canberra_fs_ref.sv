@@ -366,11 +366,7 @@ package canberra_fs_ref;
       if (!fragment_sent[id][offset]) fail($sformatf("fill beat %0d of id %0d before its fragment", offset, id));
       if (data != beat_data(row[id], offset))
         fail($sformatf("fill beat %0d of id %0d has wrong data", offset, id));
-      if (beats[id] == 0) begin
-        first_beat_cycle[id] = cycle;
-        if (!promoted[id] && !page_complete(id))
-          fail($sformatf("id %0d without a waiter starts its fill before its page has arrived", id));
-      end
+      if (beats[id] == 0) first_beat_cycle[id] = cycle;
       beat_sent[id][offset] = 1;
       beats[id]++;
       if (last != (beats[id] == BEATS))

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # one fill beat in every clk_core cycle with each page's fragments back to
-# back in a random offset order, without and with waiters: bench runs
-# random_order and waiters_random_order on three seeds
+# back, on three seeds: offsets in a random order and grouped by bank pair,
+# each without and with 30% of the misses promoted, a random order with every
+# miss promoted, and a page without a waiter after a run of waited-on pages
 # usage: scripts/check_fill_rate.sh [RTL_FOLDER]
 set -euo pipefail
 rtl=${1:-rtl}
@@ -23,7 +24,8 @@ timeout 1800 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lin
   { echo "fill_rate: FAIL, verilator stopped, see $out/build.log"; exit 1; }
 
 status=0
-for test in random_order waiters_random_order; do
+tests="random_order waiters_random_order grouped_order waiters_grouped_order all_waiters_random_order plain_after_waiters"
+for test in $tests; do
   label=${test//_/ }
   for seed in 1 2 3; do
     log="$out/${test}_seed_$seed.log"

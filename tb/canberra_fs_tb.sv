@@ -266,6 +266,7 @@ module canberra_fs_tb;
   int          hub_promote_rate = 0;
   int          hub_pair_rate = 0;
   bit          hub_reserved_bits = 1'b0;
+  bit          hub_one_per_die = 1'b0;
   int          row_sequence = 0;
   bit          pair_pending = 1'b0;
   bit          promote_is_pair = 1'b0;
@@ -315,6 +316,14 @@ module canberra_fs_tb;
   int         reuse_last_cycle = -1;
   int         reuse_accept_cycle = -1;
   bit         reuse_reread = 1'b0;
+
+  // the slots that the data-out of a watched id finds taken
+  int         watch_id = -1;
+  int         watch_cycle = -1;
+  int         watch_others = 0;
+  int         watch_receiving = 0;
+  int         watch_complete = 0;
+  int         watch_plain = 0;
 
   // port counts of the last 64 cycles, for counter reads while the counters move
   longint     count_history [COUNTERS][64];
@@ -391,7 +400,7 @@ module canberra_fs_tb;
       0: return step;
       1: return (step * job_stride[index] + job_base[index]) % BEATS;
       3: return (step + job_base[index]) % BEATS;
-      4: return int'(job_permutation[index][step*7 +: 7]);
+      4, 5: return int'(job_permutation[index][step*7 +: 7]);
       default: return ((step % 32) << 2) | (step / 32);
     endcase
   endfunction
@@ -458,6 +467,40 @@ module canberra_fs_tb;
     return packed_order;
   endfunction
 
+  function automatic void shuffle(ref int values [$]);
+    int other;
+    int swap;
+    for (int index = values.size() - 1; index > 0; index--) begin
+      other = below(random_flash, index + 1);
+      swap = values[index];
+      values[index] = values[other];
+      values[other] = swap;
+    end
+  endfunction
+
+  // Offsets grouped by bank pair (offset[1:0]): the four pairs in a random
+  // order, and the 32 offsets of each pair in a random order, so the scatter
+  // writes one pair for 32 cycles in a row.
+  function automatic logic [BEATS*7-1:0] grouped_permutation();
+    int pairs [$];
+    int rows [$];
+    int step;
+    logic [BEATS*7-1:0] packed_order;
+    for (int pair = 0; pair < 4; pair++) pairs.push_back(pair);
+    shuffle(pairs);
+    step = 0;
+    foreach (pairs[index]) begin
+      rows.delete();
+      for (int row = 0; row < BEATS / 4; row++) rows.push_back(row);
+      shuffle(rows);
+      foreach (rows[row]) begin
+        packed_order[step*7 +: 7] = 7'(rows[row] * 4 + pairs[index]);
+        step++;
+      end
+    end
+    return packed_order;
+  endfunction
+
   function automatic void add_job(int id, int slot);
     real latency;
     latency = backend_latency;
@@ -474,7 +517,16 @@ module canberra_fs_tb;
     job_base.push_back(int'(draw(random_flash) % 128));
     if (backend_order == 3) job_base[job_base.size() - 1] = backend_rotation;
     job_order.push_back(backend_order);
-    job_permutation.push_back(backend_order == 4 ? random_permutation() : '0);
+    if (backend_order == 4) job_permutation.push_back(random_permutation());
+    else if (backend_order == 5) job_permutation.push_back(grouped_permutation());
+    else job_permutation.push_back('0);
+  endfunction
+
+  function automatic bit die_in_use(int channel, int die);
+    for (int way = 0; way < ENTRIES_PER_DIE; way++) begin
+      if (hub_busy[make_id(channel, die, way)]) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // id choice for the hub: spread over the allowed channels and dies
@@ -486,6 +538,7 @@ module canberra_fs_tb;
       channel = below(random_core, CHANNELS);
       die = below(random_core, DIES);
       if (!hub_channels[channel] || !hub_dies[die]) continue;
+      if (hub_one_per_die && die_in_use(channel, die)) continue;
       for (int way = 0; way < ENTRIES_PER_DIE; way++) begin
         id = {3'(channel), 3'(die), 3'(way)};
         if (!hub_busy[id]) return int'(id);
@@ -548,6 +601,23 @@ module canberra_fs_tb;
         late_promote_request.delete(index);
       end
       else index++;
+    end
+  endfunction
+
+  function automatic void note_watched_data_out();
+    int owner;
+    watch_cycle = core_cycle;
+    watch_others = 0;
+    watch_receiving = 0;
+    watch_complete = 0;
+    watch_plain = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      owner = model.slot_owner[slot];
+      if (owner < 0 || owner == watch_id) continue;
+      watch_others++;
+      if (model.fragment_sent[owner] != '0) watch_receiving++;
+      if (model.page_complete(owner)) watch_complete++;
+      if (!model.promoted[owner]) watch_plain++;
     end
   endfunction
 
@@ -661,6 +731,7 @@ module canberra_fs_tb;
       if (model.on_command(core_cycle, cmd_data, read_time_floor(), slot)) begin
         data_outs_total++;
         add_job(int'(cmd_data[8:0]), slot);
+        if (int'(cmd_data[8:0]) == watch_id) note_watched_data_out();
       end
       else if (cmd_data[63:62] == OP_ARRAY_READ) begin
         if (open_die_job(int'(cmd_data[8:3])))
@@ -1399,6 +1470,7 @@ module canberra_fs_tb;
         test_promote();
         waiter_priority_cases();
         waiter_window("waiters in order", 0);
+        waiter_window("waiters grouped order", 5);
       end
       "reset_core": begin
         test_reset_core();
@@ -1407,20 +1479,33 @@ module canberra_fs_tb;
       end
       "reset_fl":     test_reset_fl();
       "reset_ahb":    test_reset_ahb();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        window_after("grouped order", 5, 0, 0);
+      end
       "errors": begin
         test_errors();
         late_fragment_cases();
       end
       "registers":    test_registers();
-      "same_die":     test_same_die();
-      "random":       test_random();
+      "same_die": begin
+        test_same_die();
+        plain_after_waiters("plain after waiters");
+      end
+      "random": begin
+        test_random();
+        window_after("all waiters random order", 4, 100, 33);
+      end
       "test_modes":   test_test_modes();
       "settings_in_reset": test_settings_in_reset();
       "waiter_priority": test_waiter_priority();
       "random_order": window_alone("random order", 4, 0, 0);
       "waiters_in_order": window_alone("waiters in order", 0, 30, 10);
       "waiters_random_order": window_alone("waiters random order", 4, 30, 10);
+      "grouped_order": window_alone("grouped order", 5, 0, 0);
+      "waiters_grouped_order": window_alone("waiters grouped order", 5, 30, 10);
+      "all_waiters_random_order": window_alone("all waiters random order", 4, 100, 33);
+      "plain_after_waiters": test_plain_after_waiters();
       "late_fragment": test_late_fragment();
       "ready_at_reset": test_ready_at_reset();
       default:        bench_fail($sformatf("unknown test %s", test_name));
@@ -1535,17 +1620,30 @@ module canberra_fs_tb;
   endtask
 
   // Sustained traffic, each page returned back to back with its offsets in
-  // order (0) or in a random permutation (4), and a share of the misses
-  // promoted. Once the block is full every cycle of the window must carry a
-  // fill beat.
+  // order (0), in a random permutation (4) or grouped by bank pair (5), and a
+  // share of the misses promoted. Once the block is full every cycle of the
+  // window must carry a fill beat.
   task automatic fill_window(string label, int order, int waiter_share, int pair_share);
     int beats_before;
     int window_start;
-    int cycles;
-    int beats;
-    real per_cycle;
-    real gbps;
-    string figure;
+    sustained_traffic(order, 256, waiter_share, pair_share);
+    wait_cycles(5000);
+
+    beats_before = fill_beats_total;
+    window_start = core_cycle;
+    open_window();
+    wait_cycles(40000);
+    fill_window_on = 1'b0;
+    if (waiter_share > 0)
+      $display("%s: %0d misses, %0.1f%% promoted, %0.1f%% with their request and %0.1f%% %0d to %0d cycles after it, %0d promotes not sent as the fill had begun",
+               label, waiter_requests, 100.0 * real'(waiter_paired + waiter_late) / real'(waiter_requests),
+               100.0 * real'(waiter_paired) / real'(waiter_requests), 100.0 * real'(waiter_late) / real'(waiter_requests),
+               waiter_delay_low, waiter_delay_high, waiter_late_dropped);
+    close_window(label, window_start, beats_before);
+    stop_traffic();
+  endtask
+
+  task automatic sustained_traffic(int order, int limit, int waiter_share, int pair_share);
     // A data-out is seen half a clk_core cycle before it transfers, so its
     // page starts 0 to 4 clk_fl cycles after the transfer.
     backend_mode = 2;
@@ -1555,7 +1653,8 @@ module canberra_fs_tb;
     fragment_percent = 100;
     fill_ready_percent = 100;
     cmd_ready_percent = 100;
-    traffic(256, 0, pair_share);
+    hub_reserved_bits = 1'b0;
+    traffic(limit, 0, pair_share);
     hub_waiter_share = waiter_share;
     hub_promote_delay = waiter_share > 0 ? 600 : 0;
     waiter_requests = 0;
@@ -1564,32 +1663,9 @@ module canberra_fs_tb;
     waiter_late_dropped = 0;
     waiter_delay_low = 0;
     waiter_delay_high = 0;
-    wait_cycles(5000);
+  endtask
 
-    beats_before = fill_beats_total;
-    window_start = core_cycle;
-    fill_idle_cycles = 0;
-    fill_first_idle = -1;
-    fill_window_on = 1'b1;
-    wait_cycles(40000);
-    fill_window_on = 1'b0;
-    cycles = core_cycle - window_start;
-    beats = fill_beats_total - beats_before;
-    per_cycle = real'(beats) / real'(cycles);
-    gbps = real'(beats) * 32.0 / (real'(cycles) * core_period);
-    $display("%s: %0d fill beats in %0d cycles, %0.5f beats per cycle, %0.3f GB/s at %0.3f ns, %0.3f GB/s at 900 MHz",
-             label, beats, cycles, per_cycle, gbps, core_period, per_cycle * 32.0 * 0.9);
-    if (waiter_share > 0)
-      $display("%s: %0d misses, %0.1f%% promoted, %0.1f%% with their request and %0.1f%% %0d to %0d cycles after it, %0d promotes not sent as the fill had begun",
-               label, waiter_requests, 100.0 * real'(waiter_paired + waiter_late) / real'(waiter_requests),
-               100.0 * real'(waiter_paired) / real'(waiter_requests), 100.0 * real'(waiter_late) / real'(waiter_requests),
-               waiter_delay_low, waiter_delay_high, waiter_late_dropped);
-    figure = label;
-    for (int index = 0; index < figure.len(); index++) if (figure.getc(index) == " ") figure.putc(index, "_");
-    $display("FIGURE %s_fill_gbps %0.3f", figure, gbps);
-    if (fill_idle_cycles > 0)
-      bench_fail($sformatf("%s: %0d cycles without a fill beat in %0d, the first at cycle %0d, %0d after the window opens",
-                           label, fill_idle_cycles, cycles, fill_first_idle, fill_first_idle - window_start));
+  task automatic stop_traffic();
     hub_auto = 1'b0;
     hub_waiter_share = 0;
     hub_promote_delay = 0;
@@ -1599,12 +1675,45 @@ module canberra_fs_tb;
     for (int id = 0; id < IDS; id++) late_promote_armed[id] = 1'b0;
   endtask
 
+  function automatic void open_window();
+    fill_idle_cycles = 0;
+    fill_first_idle = -1;
+    fill_window_on = 1'b1;
+  endfunction
+
+  // the window's rate, and a failure for any cycle without a fill beat
+  task automatic close_window(string label, int window_start, int beats_before);
+    int cycles;
+    int beats;
+    real per_cycle;
+    real gbps;
+    string figure;
+    fill_window_on = 1'b0;
+    cycles = core_cycle - window_start;
+    beats = fill_beats_total - beats_before;
+    per_cycle = real'(beats) / real'(cycles);
+    gbps = real'(beats) * 32.0 / (real'(cycles) * core_period);
+    $display("%s: %0d fill beats in %0d cycles, %0.5f beats per cycle, %0.3f GB/s at %0.3f ns, %0.3f GB/s at 900 MHz",
+             label, beats, cycles, per_cycle, gbps, core_period, per_cycle * 32.0 * 0.9);
+    figure = label;
+    for (int index = 0; index < figure.len(); index++) if (figure.getc(index) == " ") figure.putc(index, "_");
+    $display("FIGURE %s_fill_gbps %0.3f", figure, gbps);
+    if (fill_idle_cycles > 0)
+      bench_fail($sformatf("%s: %0d cycles without a fill beat in %0d, the first at cycle %0d, %0d after the window opens",
+                           label, fill_idle_cycles, cycles, fill_first_idle, fill_first_idle - window_start));
+  endtask
+
+  // a window at the default settings, after the rest of a run
+  task automatic window_after(string label, int order, int waiter_share, int pair_share);
+    program_timing(512, 64);
+    run_limit = core_cycle + 50000;
+    fill_window(label, order, waiter_share, pair_share);
+  endtask
+
   // traffic with waiters at the default settings: 30% of the misses
   // promoted, a third of them with their request
   task automatic waiter_window(string label, int order);
-    program_timing(512, 64);
-    run_limit = core_cycle + 50000;
-    fill_window(label, order, 30, 10);
+    window_after(label, order, 30, 10);
   endtask
 
   // The window at the default settings. The misses still outstanding at the
@@ -1614,6 +1723,88 @@ module canberra_fs_tb;
     run_limit = 60000;
     start_up(0, 0);
     fill_window(label, order, waiter_share, pair_share);
+    wait_until_accepted(2000);
+    wait_cycles(40);
+    check_counters_partial();
+  endtask
+
+  // From an idle block, waited-on misses, each promoted with its request
+  // and one per die, so their pages are sent as their fragments arrive. Then
+  // a miss without a waiter at a die that the stream leaves out. Its
+  // data-out can take a slot only when no waited-on data-out is due, so the
+  // stream is held back from the plain request until that data-out. The
+  // plain page then meets only waited-on pages, which the back end returns
+  // in data-out order, and every cycle from the window's start to the plain
+  // page's last beat must carry a fill beat.
+  localparam int PLAIN_DIE = 7;
+
+  task automatic plain_after_waiters(string label);
+    int plain;
+    int beats_before;
+    int window_start;
+    int hold_start;
+    int waited;
+    run_limit = core_cycle + 80000;
+    wait_idle(20000);
+    program_timing(512, 64);
+    plain = make_id(3, PLAIN_DIE, 0);
+    sustained_traffic(0, 32, 0, 100);
+    hub_dies[PLAIN_DIE] = 1'b0;
+    hub_one_per_die = 1'b1;
+    wait_cycles(2500);
+
+    beats_before = fill_beats_total;
+    window_start = core_cycle;
+    open_window();
+    wait_cycles(1500);
+
+    // the plain miss, with the stream held back until its data-out
+    hub_auto = 1'b0;
+    hold_start = core_cycle;
+    watch_id = plain;
+    watch_cycle = -1;
+    push_request(plain);
+    waited = 0;
+    while (watch_cycle < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 8000) bench_fail($sformatf("%s: no data-out for id %0d in %0d cycles", label, plain, waited));
+    end
+    watch_id = -1;
+    hub_auto = 1'b1;
+    $display("%s: data-out of id %0d %0d cycles after its request, with %0d other slots taken, %0d of them receiving, %0d complete, %0d without a waiter",
+             label, plain, watch_cycle - hold_start, watch_others, watch_receiving, watch_complete, watch_plain);
+    if (watch_others == 0 || watch_complete > 0 || watch_plain > 0)
+      bench_fail($sformatf("%s: the data-out of id %0d finds %0d other slots taken, %0d complete and %0d without a waiter, where only waited-on pages still arriving were due",
+                           label, plain, watch_others, watch_complete, watch_plain));
+
+    // Waited-on pages go first, so the stream stops once the plain page has
+    // arrived to let its last beats leave.
+    waited = 0;
+    while (!model.page_complete(plain)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 4000) bench_fail($sformatf("%s: page of id %0d not returned", label, plain));
+    end
+    hub_auto = 1'b0;
+    waited = 0;
+    while (model.in_use[plain] && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("%s: page of id %0d issued at cycle %0d, its last fragment at cycle %0d, sent from cycle %0d to %0d",
+             label, plain, model.data_out_cycle[plain], model.last_fragment_cycle[plain],
+             model.first_beat_cycle[plain], model.fill_done_cycle[plain]);
+    close_window(label, window_start, beats_before);
+    if (model.in_use[plain]) bench_fail($sformatf("%s: id %0d not filled after %0d cycles", label, plain, waited));
+    stop_traffic();
+    hub_one_per_die = 1'b0;
+    hub_dies = 8'hFF;
+  endtask
+
+  task automatic test_plain_after_waiters();
+    start_up(0, 0);
+    plain_after_waiters("plain after waiters");
     wait_until_accepted(2000);
     wait_cycles(40);
     check_counters_partial();
