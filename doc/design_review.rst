@@ -14,7 +14,11 @@ after the RTL was frozen, and its chosen behaviour is stated in the
 Canberra-FS interface, Registers. R24 to R30 come from a review of the drain's order,
 spare slot and start hold and of the fill port's waiter order, made after
 those changed in the RTL, by a reviewer given only the requirements, the
-specification and the interface.
+specification and the interface. R31 and R33 to R41 come from a second such
+review, made after the drain began to keep finished pages as its reserve, to
+send a page without a waiter early when the banks run low, and to hold 40
+cycles after an idle cycle. R32 was found by the fill-rate sweep of that
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +172,7 @@ specification and the interface.
    * - R26
      - The start hold was described per slot. A waited-on slot held after an idle drain would let a slot without a waiter that became ready a cycle later send first.
      - moderate
-     - The RTL holds every pick for four cycles after a cycle with no slot ready, and the specification now says so.
+     - The RTL holds every pick for the start hold (40 cycles) after a cycle with no slot ready, and the specification says so.
      - promote (waited-on slots first)
    * - R27
      - The interface's waiter order rule allowed one cycle after a promote or an arrival, did not name the beats already in the fill skid, nor the beat held for ``fill_last``, and spoke of arrival, which the ports do not show.
@@ -178,8 +182,8 @@ specification and the interface.
    * - R28
      - A page returned with its offsets grouped by bank pair keeps the scatter on one pair for 32 cycles, so the four-cycle hold does not keep beats in hand in every offset order.
      - moderate
-     - None in this RTL. Without waiters the fill port kept a beat in every cycle with grouped offsets. With 30% of misses promoted it lost 6 to 12 cycles in 40,000, because a waited-on slot's beats all lay in the pair being written. The interface states full rate in order and in random offset order only.
-     - not covered, listed as pending (``fill_rate``)
+     - The start hold is 40 cycles, finished pages are the drain's reserve and go before unfinished ones, and a named slot with a second beat in a free pair qualifies as spare. With grouped offsets and none, 30% or all of the misses promoted, no cycle was lost on seeds 1 to 24 of a sweep (RTL of ``4696c3b``). With 70% promoted 3 of 24 seeds lost 105 cycles (R32).
+     - bench windows with grouped offsets; the 70% case is listed as pending (``fill_rate``)
    * - R29
      - The interface lets a request reuse an id in the cycle after ``fill_last``, and lets a promote up to 4 cycles after ``fill_last`` go either way, while a request and a promote for one id in one cycle must match. A paired request and promote in the cycle after ``fill_last`` falls under both rows.
      - moderate
@@ -189,4 +193,59 @@ specification and the interface.
      - If every beat passed through a skid entry, a pick would reach the output register in five cycles and four credits would give four beats in five cycles.
      - minor
      - A beat loads the output register straight from the drain bus when the skid is empty, and the specification now says so.
+     - workload (28.803 GB/s)
+   * - R31
+     - Offsets in order, no waiters, drain idle. The first page is sent early from its 16th fragment and the 40-cycle hold leaves about 57 beats in hand, at or above 48, so the second page is not sent early. The first runs out when the second holds about 73 fragments, and the fill port waits for the second page and another hold, about 97 cycles.
+     - moderate
+     - None in the RTL. The gap comes once after an idle drain, while the reserve of finished pages builds up. The interface now says that full rate holds once the drain holds that reserve, and that the first pages after an idle drain can leave a gap of up to about 125 cycles. Sustained traffic is measured after 5,000 cycles of warm-up.
+     - not covered by a test; stated in the interface
+   * - R32
+     - With 70% of misses promoted and grouped offsets, the beats that the drain may send run out while the banks still hold 48 beats or more, most in a page without a waiter that is not yet complete, so it is not sent early. The fill port waits for that page and then the hold.
+     - moderate
+     - None in the RTL. Seen on 3 of 24 seeds, 105 cycles each. Variants that sent a page early on a smaller reserve lost cycles with 30% promoted. The interface states the case, with a bound of about 125 cycles.
+     - listed as pending (``fill_rate``)
+   * - R33
+     - All misses promoted, grouped offsets, a page whose last group is in pair 3 followed by one whose first is in pair 3. The scatter holds pair 3 for 64 cycles while the 40-cycle hold leaves about 41 beats in hand, all of a waited-on page, so about 23 cycles could find no beat.
+     - moderate
+     - None in the RTL. No cycle was lost with all misses promoted and grouped offsets on seeds 1 to 24, in which such page boundaries occur about once in four, because the least-picked rule spreads the beats in hand. The case is not proven impossible and stands as a weakness.
+     - grouped window with all misses promoted in the sweep; not in the bench
+   * - R34
+     - A promote for a slot whose beats were not yet eligible sets its waiter two edges after the transfer, the ready flag one edge later and the order register one more, so beats of another slot without a waiter are picked in four cycles, where the interface allowed three.
+     - moderate
+     - The interface's row for two or more slots ready to send now allows the picks of the four cycles after the promote transfers.
+     - promote
+   * - R35
+     - The interface's list of beats that may still leave first names internal events (a pick, a fragment written) and leaves out beats in the access and read registers, so a testbench at the ports cannot time it.
+     - minor
+     - None. The bench checks the rule with complete pages, at most five beats ahead, as in R27.
+     - promote
+   * - R36
+     - The 40-cycle hold is visible at the ports, since the first beat of a waited-on page reaches ``fill_valid`` about 45 cycles after its first fragment, but the interface did not state it, and the ready flag that starts it was not defined.
+     - minor
+     - The interface now states the hold and its effect on the first beat. A slot is ready when it has an eligible, arrived, unsent beat that is not held for ``fill_last``.
+     - promote (promote latency)
+   * - R37
+     - The bound "about 105 cycles" for the exception of R32 is a measured figure, not a bound. The least case that the condition allows waits for 80 fragments, about 3 cycles and the hold.
+     - minor
+     - The interface gives up to about 125 cycles, with 105 measured.
+     - not covered by a test
+   * - R38
+     - The estimate was undefined for a slot kept across ``fl_rst_n``, whose sent count can exceed its fragment count after the repeated take.
+     - minor
+     - The specification now defines each slot's term as an 8-bit difference that wraps, so such a slot blocks early sends until its re-read has brought as many fragments as it had sent. Throughput right after ``fl_rst_n`` is not claimed.
+     - reset_fl (no beat sent twice)
+   * - R39
+     - The interface said that pages that have fully arrived are served before other pages without a waiter, and also that the order between slots of the same kind is free. A pick of an early slot while the finished page is blocked breaks the first.
+     - minor
+     - The interface now says only that slots with a waiter go first. The preference for finished pages is internal.
+     - not a port rule
+   * - R40
+     - It was unclear whether the slot named as spare in the current cycle counts as named. If not, a spare picked for its last beat would qualify again and the next pick would find nothing.
+     - minor
+     - The specification now says that the current spare counts as named, as the RTL does.
+     - workload and the sweep (no lost cycle)
+   * - R41
+     - A credit returns when a beat moves into the output register at the north edge, and a pick four cycles after its own must see it. The return crosses about 170 um to the pick logic at the banks in that cycle, and the floorplan gives it no budget. With one more register the loop would take five cycles and four credits would give 0.8 beats per cycle.
+     - minor
+     - None. The return is not registered, and the path meets timing in every mode in r18 (setup +15.2 ps at SS, worst path elsewhere). The fill windows measure a beat in every cycle.
      - workload (28.803 GB/s)

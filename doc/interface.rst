@@ -268,7 +268,13 @@ already belongs to its id (see ``fl_rst_n``).
 
 A slot holds a page. Fragments are written into the slot by offset. A slot
 sends its arrived beats on the fill port once all 128 have arrived, or as
-they arrive if its miss has a waiter. Slots with a waiter are served first. Beats
+they arrive if its miss has a waiter. A slot without a waiter is also sent
+as its beats arrive, once it holds 16 fragments, if the staging banks then
+hold fewer than 48 beats (see the specification, Drain and fill skid). Slots
+with a waiter are served first. When no beat was ready to send in the
+previous cycle, the drain waits 40 cycles before its next pick, so the first
+beat of a waited-on page that finds the block idle appears on ``fill_valid``
+about 45 cycles after its first fragment is written. Beats
 of one slot may leave in any offset order. Every beat of a page is sent
 exactly once, with ``fill_id`` set to the miss id and ``fill_offset`` to its
 offset, and the 128th beat sent for the id carries ``fill_last``. The slot is
@@ -281,14 +287,17 @@ effect. A promote may arrive in the same cycle as its request, never before
 it.
 
 Throughput is one command and one fill beat per clk_core cycle when the
-back end returns each page's fragments back to back, in order or in a
-random offset order, and ``fill_ready`` and ``cmd_ready`` stay high. This
-is 28.8 GB/s at 900 MHz. It holds with up to half of the misses promoted.
-With more, a page without a waiter can arrive while no finished page is
-left to send, and the fill port then waits for that page to complete.
-Without waiters it also holds with each page's offsets grouped by bank pair
-(``offset[1:0]``), but with waiters such pages lose cycles, because a
-waited-on slot's beats can all lie in the pair being written.
+back end returns each page's fragments back to back, in any offset order,
+and ``fill_ready`` and ``cmd_ready`` stay high. This is 28.8 GB/s at
+900 MHz, with any share of the misses promoted, once the drain holds its
+reserve of finished pages. After an idle drain the first pages without a
+waiter can leave a gap of up to about 125 cycles while that reserve builds
+up. One case in sustained traffic is an exception. With each page's
+offsets grouped by bank pair (``offset[1:0]``) and about 70% of the misses
+promoted, the beats that the drain may send can run out while the banks
+still hold 48 beats or more, most of them in a page without a waiter that
+has not fully arrived. The fill port then waits for that page, up to about
+125 cycles (105 measured).
 
 A promote to an IDLE die with an empty channel, no other command waiting and
 ``cmd_ready`` high reaches ``cmd_valid``, as the array read of that entry,
@@ -351,7 +360,7 @@ Requests meeting on one resource
    * - a request write and a command read on one queue memory in one cycle
      - the read proceeds, and the write waits in a two-entry buffer; ``req_ready`` falls while the buffer cannot take the requests still in flight
    * - two or more slots ready to send on the fill port
-     - slots with a waiter go first. Beats of slots without a waiter that were picked before the drain sees a waiter or a waited-on beat still leave first: those in the output register and the fill skid, and those picked in the three cycles after the promote transfers or the fragment is written. After that, a beat of a slot without a waiter leaves ahead of a waited-on slot's beats only while those beats lie in the bank pair that fragments are being written to, while three or more waited-on slots have beats, or while a kept slot's beat that would carry ``fill_last`` waits for the re-read after ``fl_rst_n``; between slots of the same kind the order is free, and beats of different slots may leave interleaved; each beat still leaves once, with its own ``fill_id`` and ``fill_offset``, and ``fill_last`` on the 128th beat of each id
+     - slots with a waiter go first. Beats of slots without a waiter that were picked before the drain sees a waiter or a waited-on beat still leave first: those in the output register and the fill skid, and those picked in the four cycles after the promote transfers or the fragment is written. After that, a beat of a slot without a waiter leaves ahead of a waited-on slot's beats only while those beats lie in the bank pair that fragments are being written to, while three or more waited-on slots have beats, or while a kept slot's beat that would carry ``fill_last`` waits for the re-read after ``fl_rst_n``; between slots of the same kind the order is free, and beats of different slots may leave interleaved; each beat still leaves once, with its own ``fill_id`` and ``fill_offset``, and ``fill_last`` on the 128th beat of each id
    * - two dies wanting the last free slot
      - the data-out with the higher class in the command order takes it, then the round-robin order
    * - a fragment for a slot that is not filling

@@ -303,16 +303,16 @@ cycle.
 Drain and fill skid
 ~~~~~~~~~~~~~~~~~~~
 
-A slot is eligible for draining when it is busy and is complete, has
-received its data-out's 128 fragments or is waited on. The drain pipeline
-is:
+A slot is eligible for draining when it is busy and is finished (complete,
+or has received its data-out's 128 fragments), is waited on, or is sent
+early (below). The drain pipeline is:
 
 =============  ====================================================================================================================================
 stage          work
 =============  ====================================================================================================================================
 search         per slot and bank pair, the lowest arrived and unsent beat, and the lowest outside the candidate's row, registered with the slot's ready flag
-order          a primary and a backup slot, registered: waited-on ready slots first, otherwise the current slot while it stays ready, then round-robin, the backup after the primary
-spare          a third slot, registered: the first that will have a candidate outside the pair that the scatter takes next, waited-on slots first
+order          a primary and a backup slot, registered: waited-on ready slots first, then finished ones, otherwise the current slot while it stays ready, then round-robin, the backup after the primary
+spare          a third slot, registered: the first that will have a candidate outside the pair that the scatter takes next, waited-on slots first, then finished ones
 pick           a pair of the primary slot, else the backup, else the spare, that the scatter leaves free, the slot's least-picked pairs first, if a credit is left
 access         the pair's access register, with the beat in the sent register
 read           the macro read
@@ -334,13 +334,14 @@ is set. The spare serves the cycles in which neither has a pair that the
 scatter leaves free, for example when both have just run out or have their
 beats only in the scatter's pair. It is worked out a cycle ahead from the
 search results and the pair of the fragment entering the scatter. A slot
-that is named in the current cycle may lose a pair to its pick and
-qualifies only with two such pairs, so the spare is readable when it is
-used. The exception is a slot whose pick in the current cycle leaves only
+that is named in the current cycle (primary, backup or the current spare)
+may lose a pair to its pick. It
+qualifies with two such pairs, or with one that holds a second beat
+besides its candidate, so the spare is readable when it is used. The exception is a slot whose pick in the current cycle leaves only
 the beat held for ``fill_last`` (below), and the pick then finds no pair in
 the spare either, since it checks the spare's candidates like those of the
-other two. All three prefer waited-on slots, and the pick tries the primary
-first. A slot without a waiter can therefore be picked while a waited-on
+other two. All three prefer waited-on slots, then finished ones, and the
+pick tries the primary first. A slot without a waiter can therefore be picked while a waited-on
 slot has a beat to read only when the order registers do not name that
 slot yet, or when the waited-on slots that they name have no free pair
 (more than two waited-on slots with beats).
@@ -349,16 +350,31 @@ Each slot counts the beats picked in each pair while it is busy. Among the
 usable pairs the pick takes those with the fewest picks, and among them the
 next in turn after the last pair used, so a slot's unsent beats stay spread
 over the four pairs. Scatter and drain both move one beat per cycle, and
-with a page's offsets in random order the scatter can take one pair for
-several cycles. A slot whose last beats lay in that pair would then stop the
-drain before the next page is complete. For the same reason, when no slot
-was ready in the previous cycle, no pick is made for four cycles, so that
-the drain runs that far behind the fill. The hold applies to every slot,
-waited-on slots included, because one sent as its beats arrive leaves the
-drain no beats in hand. With a page's offsets grouped by bank pair and
-waited-on pages in the traffic the hold does not suffice, because the
-scatter then takes one pair for 32 cycles and a waited-on slot's beats can
-all lie in it.
+the scatter can take one pair for several cycles in a row: up to 32 with a
+page's offsets grouped by pair, and 64 where two such groups meet across
+pages. The drain needs beats outside that pair for all of those cycles.
+
+Finished pages are that reserve. A page without a waiter is therefore held
+until it is finished, apart from the early send below, and the drain runs
+behind the fill by the pages that it holds. Waited-on pages are sent as their beats arrive. When no slot was
+ready in the previous cycle, no pick is made for 40 cycles, so that a page
+that finds the drain idle, waited on or not, gives the drain 40 beats in
+hand.
+
+With most misses promoted the reserve can run out, since waited-on pages
+are sent as they arrive and their data-outs go first. A page without a
+waiter would then stop the fill port until it completed. The drain
+therefore keeps an estimate of the beats held in the banks, summed over
+the slots in two register stages. A finished page adds 128 less its sent
+count, and any other busy slot its fragment count less its sent count, an
+8-bit difference that wraps. While the estimate stands below 48, every busy
+slot that has received 16 fragments of its data-out is sent early, as its
+beats arrive. The flag is set at the first cycle in which both hold, and it
+stays set until the slot is freed. The estimate only decides when a page is
+sent early, and a page sent early or late changes no beat. For a slot kept
+across ``fl_rst_n`` the difference wraps to a large value until the re-read
+has brought as many fragments as the slot had sent, so no page is sent
+early meanwhile.
 
 The beat that would carry ``fill_last`` is held until the current
 data-out's 128 fragments have arrived (``slot_received``), because after
