@@ -9,13 +9,16 @@ around the block and what it receives.
 
 The block was released as 1.0 at commit ``e6ff39f``, with layout r11, on
 which ``signoff run --release`` ended SIGNOFF PASS, 29 checks passed. The
-RTL has changed since, for faults seen at the ports, and the current layout
-is r18: the flow of the RTL of ``07f6705`` from synthesis to the GDS, on a
-clean checkout. Its sign-off run (``signoff run --record``) ended SIGNOFF
-PASS, 28 checks passed, and every own check of the project passed on it
-(r18). No release run was made on r18, because one item stays open (see
-Departures and open items). Every measured figure below names the run that
-produced it in parentheses. Figures marked r05, r06, r09, r10 or r11 come
+RTL has changed since, for faults seen at the ports. The last signed-off
+layout is r18: the flow of the RTL of ``07f6705`` from synthesis to the GDS,
+on a clean checkout. Its sign-off run (``signoff run --record``) ended
+SIGNOFF PASS, 28 checks passed, and every own check of the project passed
+on it (r18). The RTL at ``4696c3b`` changed the drain again, and its layout,
+r19, was stopped after global route, so the layout figures below are those
+of r18 and describe the RTL of ``07f6705``, whose ports, floorplan and
+clocks are the same. No release run was made on r18 (see Departures and
+open items). Every measured figure below names the run that produced it in
+parentheses. Figures marked r05, r06, r09, r10 or r11 come
 from those earlier runs.
 
 Views
@@ -421,17 +424,23 @@ so the hub need not suppress it. The fill port delivers a page in any offset
 order, and every beat of a page once.
 
 Fill throughput is 28.8 GB/s, one beat per clk_core cycle, when the back end
-returns each page's fragments back to back, in order or in a random offset
-order, with up to half of the misses promoted. The bench runs ``workload``, ``promote`` and
-``interleaved`` measured 28.803 GB/s with each page's offsets in order and
-with them in a random order, without waiters and with 30% of the misses
-promoted, a fill beat in each of 40,000 cycles (RTL of ``07f6705``). With
-more of the misses promoted, a page without a waiter can arrive while no
-finished page is left to send, and the fill port then waits for that page
-to complete. A back end that returns a page's offsets grouped by bank pair
-(``offset[1:0]``) loses cycles when misses have waiters. With all eight channels returning their pages interleaved,
-the rate is bounded by 0.89 beats per cycle (25.6 GB/s), and the bench
-run ``interleaved`` measured 23.762 GB/s (RTL of ``07f6705``).
+returns each page's fragments back to back, in any offset order and with any
+share of the misses promoted, once the drain holds its reserve of finished
+pages. The bench measured 28.803 GB/s, a fill beat in each cycle of a
+40,000-cycle window, with each page's offsets in order, in a random order
+and grouped by bank pair (``offset[1:0]``), without waiters, with 30% of
+the misses promoted and with all of them, and around a page without a
+waiter that follows a run of waited-on pages (RTL of ``4696c3b``). After an
+idle drain the first pages without a waiter can leave a gap of up to about
+125 cycles while the reserve builds up. With offsets grouped by bank pair
+and 70% of the misses promoted, 3 of 24 seeds of a sweep lost 105 cycles
+in the window, where the drain's beats ran out while the banks held a page
+without a waiter that had not fully arrived. With all eight channels
+returning their pages interleaved, the drain sends mostly finished pages,
+and the bench run ``interleaved`` measured 22.466 GB/s (RTL of
+``4696c3b``). The first beat of a waited-on page that finds the block idle
+appears about 45 cycles after its first fragment, because the drain waits
+40 cycles after an idle cycle.
 
 Flash back end
 --------------
@@ -582,10 +591,10 @@ Departures and open items
      - figure
      - run
    * - whole sign-off
-     - SIGNOFF PASS, 28 checks passed with ``--record`` on r18; no release run on r18, since the fill rate with more than half of the misses promoted stays open (below). Release 1.0: SIGNOFF PASS, 29 checks passed with ``--release`` on r11. r09 failed electrical on 7 pins of one 64-load net, which the 32-pin fanout limit of r10 removed
-     - r18, r11, r09, r10
-   * - fill rate with waiters
-     - a fill beat in every cycle with up to half of the misses promoted; in a sweep with offsets in random order (seeds 1 to 12) 70% promoted lost 123 of 40,000 cycles on one seed and 90% to 100% lost 0 to 5 a seed; with each page's offsets grouped by bank pair and 30% promoted, 6 to 12 a seed were lost (seeds 1 to 4), none without waiters. Measured on the RTL of ``07f6705`` with a testbench outside the tree
+     - the RTL of ``4696c3b``, with the drain that keeps finished pages as its reserve, is not yet laid out and signed off; r19 is its layout, stopped after global route (below). r18, the layout of ``07f6705``: SIGNOFF PASS, 28 checks passed with ``--record``, no release run. Release 1.0: SIGNOFF PASS, 29 checks passed with ``--release`` on r11. r09 failed electrical on 7 pins of one 64-load net, which the 32-pin fanout limit of r10 removed
+     - r19, r18, r11, r09, r10
+   * - fill rate with grouped offsets and waiters
+     - a fill beat in every cycle in the bench's windows and in a sweep of seeds 1 to 24 with offsets in a random order (none to all of the misses promoted) and grouped by bank pair (none, 30% and all promoted); with grouped offsets and 70% promoted, 3 of 24 seeds lost 105 of 40,000 cycles (28.724 GB/s at 900 MHz). Measured on the RTL of ``4696c3b`` with a testbench outside the tree
      - 
    * - clock pin slew
      - 15 clk_core clock pins over 60 ps at TT in r06, worst 76.2 ps; none over from r08 on, after the leaf clustering within 15 um and the leaf split after global route
@@ -609,7 +618,7 @@ Departures and open items
      - 105,581 synthesized and 112,948 in the routed netlist, against about 50,000 estimated
      - r18
    * - interleaved fill rate
-     - 23.762 GB/s against 28.8 GB/s for pages returned back to back, by architecture (bench run ``interleaved``, RTL of ``07f6705``)
+     - 22.466 GB/s against 28.8 GB/s for pages returned back to back, by architecture (bench run ``interleaved``, RTL of ``4696c3b``)
      - 
    * - insertion delay of hclk and scan_clk
      - not measured

@@ -441,3 +441,30 @@ has a record beside this table.
      - 0
      - pass
      - 112,948 placed
+   * - r19
+     - ``make cts`` and global route on a clean checkout of ``4696c3b`` (the drain's reserve of finished pages), empty build folder
+     - placement
+     - -148.6
+     - -33,418.7
+     - -15.3
+     -
+     -
+     - 106,072 synthesized
+   * - r19
+     -
+     - clock tree (5,627 hold buffers)
+     - +22.9
+     -
+     - +13.6
+     -
+     -
+     -
+   * - r19
+     -
+     - global route (74 slew, 52 setup and 366 hold buffers); stopped here
+     - +25.1
+     -
+     - +15.0
+     - 0
+     -
+     -

@@ -11,7 +11,7 @@ hooks.
 
 ![layout](runs/layout.png)
 
-The picture is r18's routed GDS, signal metal M2 to M7, drawn by `make layout-image`.
+The picture is r18's routed GDS (RTL of `07f6705`), signal metal M2 to M7, drawn by `make layout-image`.
 
 ## RTL and layout
 
@@ -37,7 +37,25 @@ runs `reset_core`, `promote`, `errors`, `workload` and `interleaved`, and
 the own check `make check-fill-rate`. Release 1.0 is commit `e6ff39f` with
 layout r11, and holds the RTL before these changes.
 
-r18 is the layout of `07f6705`, the RTL at this commit
+Other sustained traffic still lost fill cycles on `07f6705`: pages with
+their offsets grouped by bank pair (1 to 3 cycles a seed without waiters,
+3 to 12 with 30% of the misses promoted), every miss promoted (0 to 3),
+and a page without a waiter after a long run of waited-on pages, which
+stopped the fill port for about a page (122 cycles), since such a page was
+sent only once complete. `4696c3b` mends both in the drain: finished pages
+are its reserve and go before unfinished ones, the start hold after an
+idle cycle is 40 cycles, a page without a waiter is sent early from its
+16th fragment while the banks hold fewer than 48 beats, and a named slot
+with a second beat in a free pair qualifies as spare
+(`runs/r19_drain_reserve.rst`). The bench's windows with grouped offsets
+(runs `backpressure` and `promote`), with every miss promoted (`random`)
+and with a page without a waiter after waited-on pages (`same_die`) fail
+on the RTL before it and pass on it, and `make check-fill-rate` runs all
+four on three seeds. One case still loses cycles (Status, below).
+
+The RTL at this commit is `4696c3b`'s, and it is not signed off: its
+layout, r19, was run from synthesis to global route only. r18 is the
+signed-off layout of `07f6705`, the RTL before that change
 (`runs/r18_waiter_drain.rst`). `make eco-round` on a clean checkout with an
 empty `build/`, at 8 threads, reached the routed database with no overflow
 at global route (setup +25.0 ps and hold +15.0 ps at the repair margins)
@@ -69,17 +87,21 @@ with the run table `runs/runs.rst`.
 
 Each target against the figure of the run that the row names. Rows that
 name r18 are from its sign-off run (`--record`) or from the own checks
-that `make signoff` ran on its layout, RTL of `07f6705`. Function figures
-come from the bench on the RTL of `07f6705`.
+that `make signoff` ran on its layout, RTL of `07f6705`; the RTL at this
+commit (`4696c3b`) has no layout past global route yet. Function figures
+come from the bench on the RTL of `4696c3b`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | r18 sign-off run, `07f6705` |
-| fill bandwidth, pages back to back, no waiters | 28.8 GB/s | 28.803 GB/s | bench `test=workload` on the RTL of `07f6705` |
-| fill bandwidth, pages back to back in random offset order, no waiters | 28.8 GB/s, a beat in every cycle | 28.803 GB/s at 1.111 ns (28.800 GB/s at 900 MHz), a beat in each of 40,000 cycles | bench `test=workload` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `07f6705` |
-| fill bandwidth with 30% of misses promoted, pages back to back, offsets in order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles | bench `test=promote` on the RTL of `07f6705`; `waiters_in_order` on seeds 1 to 24 |
-| fill bandwidth with 30% of misses promoted, pages back to back in random offset order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles | bench `test=interleaved` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `07f6705`; `waiters_random_order` on seeds 1 to 24 |
-| fill bandwidth, pages interleaved | recorded | 23.762 GB/s | bench `test=interleaved` on the RTL of `07f6705` |
+| whole sign-off | SIGNOFF PASS | not run on the RTL of `4696c3b` (r19 stopped after global route); SIGNOFF PASS, 28 checks passed on r18 (not applicable: frozen, antenna, rebuilt, levels, faults, record) | r18 sign-off run, `07f6705` |
+| fill bandwidth, pages back to back, no waiters | 28.8 GB/s | 28.803 GB/s | bench `test=workload` on the RTL of `4696c3b` |
+| fill bandwidth, pages back to back in random offset order, no waiters | 28.8 GB/s, a beat in every cycle | 28.803 GB/s at 1.111 ns (28.800 GB/s at 900 MHz), a beat in each of 40,000 cycles | bench `test=workload` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `4696c3b` |
+| fill bandwidth, offsets grouped by bank pair, no waiters | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles | bench `test=backpressure` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `4696c3b` |
+| fill bandwidth with 30% of misses promoted, offsets in order, in random order and grouped by bank pair | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles in each | bench `test=promote` and `test=interleaved`, `make check-fill-rate` (seeds 1 to 3) on the RTL of `4696c3b` |
+| fill bandwidth, every miss promoted, random offset order | 28.8 GB/s, a beat in every cycle | 28.803 GB/s, a beat in each of 40,000 cycles | bench `test=random` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `4696c3b` |
+| fill bandwidth around a page without a waiter after a run of waited-on pages | 28.8 GB/s, a beat in every cycle | a beat in each of the window's 9,603 cycles, until that page's last beat | bench `test=same_die` and `make check-fill-rate` (seeds 1 to 3) on the RTL of `4696c3b` |
+| fill bandwidth, offsets grouped by bank pair, 70% of misses promoted | 28.8 GB/s, a beat in every cycle | **missed**: 105 of 40,000 cycles lost on 3 of 24 seeds (28.724 GB/s at 900 MHz), none on the others | sweep outside the tree, RTL of `4696c3b` (`runs/r19_drain_reserve.rst`) |
+| fill bandwidth, pages interleaved | recorded | 22.466 GB/s | bench `test=interleaved` on the RTL of `4696c3b` |
 | promote to `cmd_valid` | 8 cycles | 7 cycles | bench `test=promote`, in CI |
 | die outline | 2:1, long edge north | 327.78 x 163.89 um | r18 sign-off run |
 | die area | at most 53,720 um2 | 53,719.9 um2 | r18 sign-off run |
@@ -99,57 +121,60 @@ come from the bench on the RTL of `07f6705`.
 | scan chains | 16, within 5% | 16 chains of 994 to 995 flops, all flushed over 2,629 shifts | r18 netlist (`make check-scan`) |
 | capture pulses per trigger | 2 in the selected domain, at the functional period within the skew, high at least 40% | 2, none in the other domain; timed at SS and FF: 1.1110 ns (clk_core) and 1.0000 ns (clk_fl), high at least 52.8% / 52.5% at SS and 50.3% / 50.3% at FF; 131 of the cone's 133 instances carry delays, the 2 memory macros none | r18 (`make check-pulses`, untimed and `--timed`) |
 | view check | pass | 18 of 18 items, Liberty within 0.000 ps of flat timing at each corner | r18 views (`make check-views`) |
-| control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | synthesized netlist of r18, RTL of `07f6705` (`make check-reset-x`) |
+| control outputs known after reset | all | all 24 bits, 917 samples, and 3 counter reads after reset completed with known data | gate netlist that the check synthesizes from the RTL of `4696c3b` (`make check-reset-x`) |
 | floorplan | 54% of the core, SLVT at most 35%, 16 chains within 5%, pin sides and order, macros | pass, 27 items: utilization 54.7% (cells, taps and macros), SLVT 5.8% at placement, 16 chains spread 0.1% | r18's placed database, `make check-floorplan` |
 | cells | about 50,000 | 105,581 synthesized, 112,948 placed in the routed database | r18 sign-off run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (2 more proved equivalent); the survivors are listed below | r18 sign-off run and the function checks on the RTL and bench of `07f6705`; CI runs them on this commit |
-| coverage, lines / branches | 90% | 99.20% / 98.86% | r18 sign-off run, RTL and bench of `07f6705` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 (2 more proved equivalent); the survivors are listed below | function checks (`make test`) on the RTL of `4696c3b` and the bench at this commit; CI runs them on this commit |
+| coverage, lines / branches | 90% | 99.21% / 98.89% | function checks (`make test`) on the RTL of `4696c3b` and the bench at this commit |
 
 ## Status
 
 Closed: the specification, interface and review table; both protocol
 models; the RTL at full size; the testbench (coverage and mutants passing,
 in CI); the three-mode constraints; the flow to a routed database and a
-GDS; SIGNOFF PASS on r18 (RTL of `07f6705`, unchanged at this commit) and with
-`--release` on r11 (release 1.0), with routed setup and hold in every mode
-and corner, slew, clock pin slew, port skew, static IR
-drop, drc, routing rules and lvs; the own clock-tree check at every corner;
-the view writer and view check; the timed pulse check; the scan, reset and
-floorplan checks, all on r18; one fill beat in every cycle with pages in
-order and in random offset order, without waiters and with 30% of the
-misses promoted (`make check-fill-rate` and the bench runs `workload`,
-`promote` and `interleaved`, RTL of `07f6705`).
+GDS; SIGNOFF PASS on r18 (RTL of `07f6705`) and with `--release` on r11
+(release 1.0), with routed setup and hold in every mode and corner, slew,
+clock pin slew, port skew, static IR drop, drc, routing rules and lvs; the
+own clock-tree check at every corner; the view writer and view check; the
+timed pulse check; the scan and floorplan checks, all on r18; the reset
+check on the RTL of `4696c3b`; one fill beat
+in every cycle with pages in order, in random offset order and grouped by
+bank pair, without waiters, with 30% of the misses promoted and with all of
+them, and around a page without a waiter after a run of waited-on pages
+(`make check-fill-rate` and the bench, RTL of `4696c3b`).
 
 Open:
 
-- No release run (`--release`) was made on r18: the `fill_rate` item
-  below stays in `signoff/pending`, and the release bars allow nothing
-  open. Release 1.0 (r11) remains the last released layout.
-- Full fill rate holds with up to half of the misses promoted, not with
-  more. A sweep of the bench's waiter traffic (offsets in random order,
-  seeds 1 to 12, RTL of `07f6705`, a scratch testbench outside the tree)
-  lost no cycle at 30% and 50%, 123 cycles on one seed at 70% (a page
-  without a waiter arrived while no finished page was left to send), and 0
-  to 5 cycles a seed at 90% and 100%, where every slot that had data was
-  sent as its beats arrived and the scatter took the pair of the last
-  beats in hand. The drain sends beats of a page without a waiter only
-  once the page is complete, so a page-long gap is a limit of the plan,
-  not of this RTL. With each page's offsets grouped by bank pair, the
-  same sweep lost no cycle without waiters and 6 to 12 cycles a seed with
-  30% promoted (seeds 1 to 8), since a waited-on slot's beats can all lie
-  in the pair that the scatter writes for 32 cycles. Of three further
-  trials in simulation, a start hold of 16 cycles in place of 4 came
-  closest: no loss at 90% and 100%, 0 to 3 cycles a seed with grouped
-  offsets, the 70% case unchanged, and up to 12 cycles more latency for a
-  page that finds the drain idle (`runs/r18_waiter_drain.rst`). It is not
-  in the RTL, since it needs a new layout. The item stands in
-  `signoff/pending` as `fill_rate`.
+- The RTL at this commit (`4696c3b`) is not signed off. Its layout, r19,
+  was run on a clean checkout from synthesis to global route only
+  (`runs/r19_drain_reserve.rst`); its detailed route, ECO round, sign-off
+  run and own checks on the layout have not run. The item stands in
+  `signoff/pending` as `layout`. r18 is the last signed-off layout, of the
+  RTL before the drain change, and no release run was made on it.
+  Release 1.0 (r11) remains the last released layout.
+- With each page's offsets grouped by bank pair and 70% of the misses
+  promoted, 3 of 24 seeds of a sweep lost 105 of 40,000 cycles (RTL of
+  `4696c3b`, a scratch testbench outside the tree). The waited-on pages ran
+  out while the banks held 48 beats or more, most of them in a page
+  without a waiter that had not fully arrived, so that page was not sent
+  early. Variants that sent pages early on a smaller reserve lost cycles
+  with 30% promoted, and a count without the page itself lost up to 32
+  cycles there (`runs/r19_drain_reserve.rst`). The item stands in
+  `signoff/pending` as `fill_rate`, and the interface states it.
+- Weaknesses found by the review of the change (review table R31 and R33)
+  and not mended: after an idle drain the first pages without a waiter can
+  leave a gap of up to about 125 cycles while the reserve of finished pages
+  builds up; and with every miss promoted and grouped offsets, two groups
+  of one pair across a page boundary hold the scatter for 64 cycles against
+  about 41 beats in hand. The second was not seen on seeds 1 to 24.
 - The sign-off run's equivalence checks compare with `scan_en` and
   `scan_mode` low only, and leave the 16 `scan_out` bits out; the scan
   check stands for the chains. Its `rtl` check is not a full proof: 2 of
   50,056 compare points (`u_intake.buffer_data[2]` and `[66]`) rest on
   20,000 random cycles (r18 sign-off run).
-- Mutants 7, 10 and 29 (all) and 102 (control) survive the bench (below).
+- Mutants 7, 10, 23 and 29 (all) and 102 and 103 (control) survive the
+  bench (below). 23 and 103 came with the drain of `4696c3b`; no traffic
+  tried so far tells them from the RTL, so they have no killing test.
   10 cannot be told apart at the ports from the reset state that the bench
   starts in; the four-state reset check fails on it.
 - The ECO round does not insert buffers on the routed database. Detailed
@@ -160,8 +185,8 @@ Open:
   swaps thresholds only; the fanout limit and the repair margins at global
   route carry slew and hold.
 
-Mutants that survive the bench (RTL of `07f6705`, the bench at this
-commit, r18 sign-off run), as
+Mutants that survive the bench (RTL of `4696c3b`, the bench at this
+commit, the function checks of `make test`), as
 the mutants check names them. Mutant numbers follow the draw over the RTL.
 97, a `node_found` bit of the drain order's primary search stuck at 1,
 survived on the RTL of `d820a4c`, where the waiter gate held back the
@@ -170,10 +195,12 @@ of the waited-on slot and the run `promote` catches it.
 
 | mutant | what it changes | evidence |
 |---|---|---|
-| 7, `use_backup` stuck at 0 as the select between the backup's and the spare's pairs in the drain's `lane_usable` | when the primary has no free pair, the pick is made only if the spare has one, so a cycle in which the backup alone has a free pair is lost; the slot and pair chosen are unchanged | not killed. It changes no beat, only whether one leaves in such a cycle, and in the bench's traffic the spare names a readable slot in each of them. The scratch sweep above told it from the RTL only where the RTL itself loses cycles: at 90% (seeds 1 to 12) and 100% (seeds 1 to 24) of misses promoted, 18 of the 36 runs lost a different number of cycles, more with the mutant in 12 of them and fewer in 6. No window that the RTL passes tells them apart yet |
+| 7, `use_backup` stuck at 0 as the select between the backup's and the spare's pairs in the drain's `lane_usable` | when the primary has no free pair, the pick is made only if the spare has one, so a cycle in which the backup alone has a free pair is lost; the slot and pair chosen are unchanged | not killed. It changes no beat, only whether one leaves in such a cycle, and in the traffic tried the spare names a readable slot in each of them. A sweep outside the tree (seeds 1 to 12 of seven traffics: offsets in a random order with 70%, 90% and all misses promoted, grouped by bank pair with none, 30%, 70% and all promoted) gave the mutant exactly the fill beats of the RTL of `4696c3b`, including the three grouped runs at 70% (seeds 16, 23 and 24) in which the RTL loses 105 cycles, with the same first lost cycle. No traffic is known in which it differs |
 | 10, `ahb_reset` stuck at 0 as the reset of the clk_core side's snapshot receive state (`core_registers`) | that state (seen, capture, ready and acknowledge toggle) is never cleared. After `hresetn` the register side's toggle restarts at zero, and the clk_core side follows it to zero within four clk_core cycles, or takes one snapshot of its own when clk_core leaves a reset held across `hresetn` | not killed. A scratch testbench outside the tree drove the RTL and the mutant side by side through their ports over 43,771 sequences (odd and even numbers of counter reads, then `hresetn` alone, `core_rst_n` held across `hresetn` and released from 6 ns before to 10 ns after it in 0.1 ns steps at 10 clk_core phases, and either reset falling into a waiting read) with a counter read as early as the interface allows. Both gave the same OKAY and ERROR responses, every value was a snapshot of the counter taken during its read, and the worst wait was 8 hclk cycles on the mutant and 7 on the RTL, against the interface's 16. The mutant hangs every counter read only from a power-up state with the acknowledge toggle 1 and seen 0; the bench's simulator starts every flop at zero and cannot reach it. The four-state reset check reaches it: `make check-reset-x` makes three counter reads after reset, which complete on the RTL and never end on this change (`tests/cases/reset_x_snapshot_reset.patch`, `ahb_hreadyout` still low after 40 hclk cycles) |
+| 23, bit 3 of `other_finished` stuck at 0 in the backup's choice (`drain_order`) | when slot 3 is the only finished page besides the primary, the backup is chosen among all ready slots instead, so a page sent early can be named in its place | not killed. It changes which slot without a waiter sends a beat, an order that the interface leaves free, and can only cost a cycle. The same sweep as for 7 (and offsets in a random order with none and 30% promoted, seeds 1 to 8) lost no cycle on the mutant, as on the RTL apart from the three grouped runs at 70%, which it does not lose |
 | 29, the fragment FIFO macro's read enable stuck high | nothing at the read path's outputs | full proof, `tests/cases/mutant_fifo_read_enable.sby` |
 | 102 (control), `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s on the RTL of `f48da80`, whose channel logic is unchanged at `07f6705`; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
+| 103 (control), the reset of the drain's per-pair pick counts held on (`pair_picks` cleared in every cycle) | the least-picked rule is off, and each pick takes the next usable pair in turn after the last one used | not killed. It changes the offset order within a page, which the interface leaves free, and can only cost cycles. The same sweep as for 23 lost no cycle on the mutant; with finished pages as the reserve and the 40-cycle hold, the beats in hand stayed spread without the rule in every traffic tried, so no window fails on it |
 
 The block is about 100,000 instances against the 50,000 estimated.
 
@@ -181,8 +208,8 @@ The block is about 100,000 instances against the 50,000 estimated.
 
 The RTL was frozen at `d69e463` and changed since at `2abf1b4`, for
 review finding R23 (`ahb_hreadyout` high in reset, as AHB-Lite requires),
-and at `f48da80`, `d820a4c`, `3291c98` and `07f6705`, for the faults
-above, each shown by a failing test.
+and at `f48da80`, `d820a4c`, `3291c98`, `07f6705` and `4696c3b`, for the
+faults above, each shown by a failing test.
 Any further RTL change needs a reason from a report, a review or a failing
 test.
 
@@ -207,10 +234,11 @@ netlist, SPEF, the three mode SDCs and the pin file) under `build/views`.
 `make check-views` reads the views back against the RTL ports, the pin
 plan, the netlist and flat timing of the routed database (within 2 ps), and
 `make check-pulses` runs the capture pulse check untimed and with SDF at SS
-and FF. `make check-fill-rate` runs the bench runs `random_order` and
-`waiters_random_order`, which are not among the sign-off bench's twelve
-runs, on three seeds each at the default settings and requires a fill beat
-in every cycle of each window. The run
+and FF. `make check-fill-rate` runs the bench runs `random_order`,
+`waiters_random_order`, `grouped_order`, `waiters_grouped_order`,
+`all_waiters_random_order` and `plain_after_waiters`, which are not among
+the sign-off bench's twelve runs, on three seeds each at the default
+settings and requires a fill beat in every cycle of each window. The run
 `workload` ends with the same window at its own settings.
 `signoff run signoff/canberra_fs.toml --release` runs the release bars,
 with nothing open allowed.
