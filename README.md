@@ -167,6 +167,11 @@ Open:
   builds up; and with every miss promoted and grouped offsets, two groups
   of one pair across a page boundary hold the scatter for 64 cycles against
   about 41 beats in hand. The second was not seen on seeds 1 to 24.
+- `make test` took 65 minutes on a clean clone of `86e6397` (bench 978 s,
+  coverage 1,151 s, mutants 1,540 s, then the flow through placement and
+  the early and floorplan checks), against the 20 minutes that CI aims at.
+  The bench's 40,000-cycle fill windows under the coverage build take most
+  of it, and the mutants check runs them again for each mutant.
 - The sign-off run's equivalence checks compare with `scan_en` and
   `scan_mode` low only, and leave the 16 `scan_out` bits out; the scan
   check stands for the chains. Its `rtl` check is not a full proof: 2 of
@@ -199,7 +204,7 @@ of the waited-on slot and the run `promote` catches it.
 | 10, `ahb_reset` stuck at 0 as the reset of the clk_core side's snapshot receive state (`core_registers`) | that state (seen, capture, ready and acknowledge toggle) is never cleared. After `hresetn` the register side's toggle restarts at zero, and the clk_core side follows it to zero within four clk_core cycles, or takes one snapshot of its own when clk_core leaves a reset held across `hresetn` | not killed. A scratch testbench outside the tree drove the RTL and the mutant side by side through their ports over 43,771 sequences (odd and even numbers of counter reads, then `hresetn` alone, `core_rst_n` held across `hresetn` and released from 6 ns before to 10 ns after it in 0.1 ns steps at 10 clk_core phases, and either reset falling into a waiting read) with a counter read as early as the interface allows. Both gave the same OKAY and ERROR responses, every value was a snapshot of the counter taken during its read, and the worst wait was 8 hclk cycles on the mutant and 7 on the RTL, against the interface's 16. The mutant hangs every counter read only from a power-up state with the acknowledge toggle 1 and seen 0; the bench's simulator starts every flop at zero and cannot reach it. The four-state reset check reaches it: `make check-reset-x` makes three counter reads after reset, which complete on the RTL and never end on this change (`tests/cases/reset_x_snapshot_reset.patch`, `ahb_hreadyout` still low after 40 hclk cycles) |
 | 23, bit 3 of `other_finished` stuck at 0 in the backup's choice (`drain_order`) | when slot 3 is the only finished page besides the primary, the backup is chosen among all ready slots instead, so a page sent early can be named in its place | not killed. It changes which slot without a waiter sends a beat, an order that the interface leaves free, and can only cost a cycle. The same sweep as for 7 (and offsets in a random order with none and 30% promoted, seeds 1 to 8) lost no cycle on the mutant, as on the RTL apart from the three grouped runs at 70%, which it does not lose |
 | 29, the fragment FIFO macro's read enable stuck high | nothing at the read path's outputs | full proof, `tests/cases/mutant_fifo_read_enable.sby` |
-| 102 (control), `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s on the RTL of `f48da80`, whose channel logic is unchanged at `07f6705`; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
+| 102 (control), `!abort` stuck at 1 in channel 3's grant enable (`channel_select`) | a grant in the first cycle of an abort at an idle die rewrites that die's way, waiter flag and working stamp and the channel buffer's die and way, each of which is rewritten before it is read | bounded proof over 12 cycles from reset, `tests/cases/mutant_grant_abort.sby` (11 min 57 s on the RTL of `f48da80`, whose channel logic is unchanged at `4696c3b`; its `enable_high` case fails in frame 4, as it must). abc pdr and k-induction did not finish within 30 minutes, so the age-guard case after 124 or more arrivals lies outside the bound and rests on the invariants the proof asserts |
 | 103 (control), the reset of the drain's per-pair pick counts held on (`pair_picks` cleared in every cycle) | the least-picked rule is off, and each pick takes the next usable pair in turn after the last one used | not killed. It changes the offset order within a page, which the interface leaves free, and can only cost cycles. The same sweep as for 23 lost no cycle on the mutant; with finished pages as the reserve and the 40-cycle hold, the beats in hand stayed spread without the rule in every traffic tried, so no window fails on it |
 
 The block is about 100,000 instances against the 50,000 estimated.
